@@ -9,6 +9,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/scan_sim.mk
 
 .PHONY: ci function early xcheck model signoff clean
 
@@ -16,7 +17,7 @@ include flow/backend.mk
 ci: function flow-ci early xcheck
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/function
 
 early: $(FLOW_DIR)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb -j $(SIGNOFF_JOBS) --out build/ci/early
@@ -28,7 +29,11 @@ xcheck:
 model:
 	model/murphi/run.sh build/model
 
+# Every level from a clean checkout to GDS, the sign-off run and the project's own
+# checks. The scan simulation reads the final netlist.
 signoff: flow-place backend
+	$(MAKE) scan-sim
+	$(MAKE) xcheck
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:

@@ -2,7 +2,7 @@
 # views. Each stage reruns when the hash of its inputs changes.
 
 BACKEND_DIR ?= build/backend
-BACKEND_THREADS ?= 4
+BACKEND_THREADS ?= 8
 SHIFT_SDC ?= constraints/foggia_brg_shift.sdc
 PYTHON_EXE ?= python3
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -21,11 +21,12 @@ define backend_stage
 	if [ $$status -ne 0 ]; then tail -20 $(BACKEND_DIR)/$(1)$(2).log; exit $$status; fi
 endef
 
-.PHONY: backend backend-scan backend-cts backend-clock-check backend-route backend-finish backend-gds-check
+.PHONY: backend-layout-check power-sources backend backend-scan backend-cts backend-clock-check backend-global-route backend-route backend-finish backend-gds-check
 
-backend: backend-finish backend-clock-check backend-gds-check
+backend: backend-finish backend-clock-check backend-gds-check backend-layout-check
 backend-scan: $(BACKEND_DIR)/scan_chains.odb
 backend-cts: $(BACKEND_DIR)/cts.odb
+backend-global-route: $(BACKEND_DIR)/global_route.odb
 backend-route: $(BACKEND_DIR)/route.odb
 backend-finish: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final_slow.spef $(BACKEND_DIR)/final_fast.spef $(BACKEND_DIR)/final.gds
 
@@ -55,9 +56,16 @@ backend-clock-check: $(BACKEND_DIR)/cts.odb
 	  > $(BACKEND_DIR)/check_clock_tree.log 2>&1 || { tail -30 $(BACKEND_DIR)/check_clock_tree.log; exit 1; }
 	tail -1 $(BACKEND_DIR)/check_clock_tree.log
 
-# routing
-$(BACKEND_DIR)/route.hash: FORCE $(BACKEND_DIR)/cts.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/cts.odb flow/route.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+# global route and repair
+$(BACKEND_DIR)/global_route.hash: FORCE $(BACKEND_DIR)/cts.odb
+	@$(STAMP) $@ $(BACKEND_DIR)/cts.odb flow/global_route.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+
+$(BACKEND_DIR)/global_route.odb: $(BACKEND_DIR)/global_route.hash
+	$(call backend_stage,global_route)
+
+# detailed route and fill
+$(BACKEND_DIR)/route.hash: FORCE $(BACKEND_DIR)/global_route.odb
+	@$(STAMP) $@ $(BACKEND_DIR)/global_route.odb flow/route.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.hash
 	$(call backend_stage,route)
@@ -87,3 +95,15 @@ $(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/final.def
 
 backend-gds-check: $(BACKEND_DIR)/final.gds
 	$(PYTHON_EXE) scripts/check_gds_layers.py $< --technology $(KLAYOUT_TECH)
+
+# Floorplan targets again on the routed database: utilization, SLVT share, grid
+# share on M6 and M7, halos, pin sides and scan.
+backend-layout-check: $(BACKEND_DIR)/route.odb
+	$(BACKEND_SETTINGS) STAGE_DB=$(BACKEND_DIR)/route.odb CHECK_LEGAL_CELLS=1 openroad -no_init -exit \
+	  scripts/check_floorplan.tcl > $(BACKEND_DIR)/check_layout.log 2>&1 || { tail -30 $(BACKEND_DIR)/check_layout.log; exit 1; }
+	tail -4 $(BACKEND_DIR)/check_layout.log
+
+# sign-off feed points on the M7 straps
+power-sources: $(FLOW_DIR)/pdn.odb
+	$(BACKEND_SETTINGS) SOURCE_DB=$(FLOW_DIR)/pdn.odb SOURCE_TOML=signoff/foggia_brg.power.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl

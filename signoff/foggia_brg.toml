@@ -1,10 +1,11 @@
-include = "signoff/foggia_brg.limits.toml"
+include = ["signoff/foggia_brg.limits.toml", "signoff/foggia_brg.power.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/foggia_brg/placed.odb"
+odb = "build/backend/route.odb"
+gds = "build/backend/final.gds"
 
 [platform]
 lef = [
@@ -51,3 +52,15 @@ reason = "behavioral model of the payload SRAM macro, which is a hard block"
 [[mutants.keep]]
 module = "fakeram7_64x256"
 reason = "behavioral model of the buffer SRAM macro, which is a hard block"
+
+# Default arms of full decodes. Each state register is loaded only from its own
+# enumeration, so no input reaches the unnamed codes.
+[[coverage.exclude]]
+module = "brg_core_ctrl"
+text = ["default: commit_state <= IDLE;"]
+reason = "commit_state takes only IDLE, COMMIT_DRAIN and DECOMMIT_DRAIN (reset and every arm), so its fourth code never occurs"
+
+[[coverage.exclude]]
+module = "brg_regs"
+text = ["default: ;"]
+reason = "data_register is loaded only with REG_ID at reset or with address_register, which the offset decode sets to one of the eleven named registers (REG_ID for an unmapped offset), so codes 11 to 15 never occur"

@@ -15,6 +15,14 @@ module foggia_brg_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // levels that the bench procedures set, copied to the pins below
+  logic core_reset_level = 1'b0;
+  logic fabric_reset_level = 1'b0;
+  logic test_mode_level = 1'b0;
+
+  // core edge, counted from the rise of the reset pin, at which the core starts work
+  int unsigned start_edge = 3;
+
   // CXL ports
   logic         req_valid [2];
   logic [3:0]   req_opcode [2];
@@ -1447,7 +1455,7 @@ module foggia_brg_tb;
 
     static task automatic assert_core_reset();
       step_off_edges();
-      core_rst_n = 1'b0;
+      core_reset_level = 1'b0;
       core_reset_active = 1'b1;
       core_released = 1'b0;
       core_assert_cycle = cycle;
@@ -1457,14 +1465,14 @@ module foggia_brg_tb;
 
     static task automatic release_core_reset();
       step_off_edges();
-      core_rst_n = 1'b1;
+      core_reset_level = 1'b1;
       core_released = 1'b1;
       core_release_cycle = cycle;
     endtask
 
     static task automatic assert_fabric_reset();
       step_off_edges();
-      fabric_rst_n = 1'b0;
+      fabric_reset_level = 1'b0;
       fabric_reset_active = 1'b1;
       fabric_released = 1'b0;
       fabric_assert_cycle = fabric_cycle;
@@ -1479,7 +1487,7 @@ module foggia_brg_tb;
 
     static task automatic release_fabric_reset();
       step_off_edges();
-      fabric_rst_n = 1'b1;
+      fabric_reset_level = 1'b1;
       fabric_released = 1'b1;
       fabric_release_cycle = fabric_cycle;
     endtask
@@ -2999,6 +3007,50 @@ module foggia_brg_tb;
       errors_loose = 1'b0;
       probe_decoder("after the reset cases");
       quiet_and_check("resets");
+      test_reset_bypass(decoder);
+    endtask
+
+    // core edges from the release of a minimum-length core reset to the first Req credit
+    static task automatic credit_edges_after_core_reset(output int edges);
+      pulse_core_reset();
+      do begin
+        @(negedge core_clk);
+      end while (!req_crd[0] && cycle - core_release_cycle < 200);
+      edges = int'(cycle - core_release_cycle);
+      if (!req_crd[0]) fail("no Req credit within 200 cycles of a core reset");
+    endtask
+
+    // In test_mode the reset pins skip the synchronizers, so a domain works from the first
+    // edge after its pin rises instead of the third. The rest of the bench keeps test_mode low.
+    static task automatic test_reset_bypass(decoder_t decoder);
+      int synchronized;
+      int bypassed;
+      credit_edges_after_core_reset(synchronized);
+      wait_credits();
+      test_mode_level = 1'b1;
+      start_edge = 1;
+      credit_edges_after_core_reset(bypassed);
+      if (bypassed != synchronized - 2) begin
+        fail($sformatf("first Req credit %0d edges after a core reset in test_mode, expected %0d (%0d in func)", bypassed,
+                       synchronized - 2, synchronized));
+      end
+      wait_credits();
+      probe_decoder("test_mode after a core reset");
+
+      // fabric reset in test_mode clears the registers and the core decommits
+      pulse_fabric_reset();
+      decoder_change('0);
+      reg_expect(HDM_CTRL, 32'd0, 32'hffff_ffff, "HDM_CTRL after a fabric reset in test_mode");
+      reg_expect(HDM_BASE, 32'd0, 32'hffff_ffff, "HDM_BASE after a fabric reset in test_mode");
+      core_cycles(100);
+      decoder_settled('0);
+      probe_decoder("test_mode after a fabric reset");
+      quiet_and_check("test_mode after a fabric reset");
+      commit(decoder);
+      probe_decoder("commit in test_mode");
+      test_mode_level = 1'b0;
+      start_edge = 3;
+      quiet_and_check("test_mode");
     endtask
 
     // conflict-free reads at full rate from both ports
@@ -3098,6 +3150,13 @@ module foggia_brg_tb;
     end
   end
 
+  // The reset and test_mode pins are written here by edge-triggered processes. In this
+  // simulator a write made inside a class task wakes edge triggers but not combinational
+  // logic, such as the test_mode bypass of the reset synchronizers.
+  always @(posedge core_reset_level or negedge core_reset_level) core_rst_n = core_reset_level;
+  always @(posedge fabric_reset_level or negedge fabric_reset_level) fabric_rst_n = fabric_reset_level;
+  always @(posedge test_mode_level or negedge test_mode_level) test_mode = test_mode_level;
+
   // last clock edges, so that resets are asserted away from them
   real core_edge_time = 0.0;
   real fabric_edge_time = 0.0;
@@ -3116,11 +3175,12 @@ module foggia_brg_tb;
   // core cycle: sample at the rising edge, drive at the falling edge
   always @(posedge core_clk) begin
     cycle++;
+    if (cycle >= core_assert_cycle + 2 && (!core_released || cycle <= core_release_cycle + start_edge)) begin
+      Bench::check_core_outputs_low();
+    end
     if (core_reset_active) begin
-      if (cycle >= core_assert_cycle + 2) Bench::check_core_outputs_low();
       if (core_released && cycle >= core_release_cycle + 2) core_reset_active = 1'b0;
     end else begin
-      if (core_released && cycle == core_release_cycle + 3) Bench::check_core_outputs_low();
       for (int port = 0; port < 2; port++) Bench::sample_port(port);
       for (int member = 0; member < 4; member++) Bench::sample_member(member);
       if (host.size() != 0 && cycle - last_progress > 6000) begin
