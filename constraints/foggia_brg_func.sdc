@@ -51,10 +51,13 @@ set_output_delay {*}$core_outside -min 0 $cxl_outputs
 # The macros are clocked from an earlier branch of the tree, about 60 ps ahead of
 # their registers at the slow corner. Until the tree is built the ideal clock
 # carries that offset, so paths into and out of the macros are timed as planned.
-# With propagated clocks after the tree this ideal latency no longer applies.
-set macro_cells [get_cells -filter "ref_name =~ fake*" *]
-set macro_clock_pins [get_pins -of_objects $macro_cells -filter "direction == input && name =~ *clk"]
-set_clock_latency -60 $macro_clock_pins
+# It is left out once the tree is built, because OpenSTA keeps a pin's ideal
+# latency even on a propagated clock.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set macro_cells [get_cells -filter "ref_name =~ fake*" *]
+  set macro_clock_pins [get_pins -of_objects $macro_cells -filter "direction == input && name =~ *clk"]
+  set_clock_latency -60 $macro_clock_pins
+}
 
 # member ports
 set member_budget [expr {0.65 * $core_period}]
@@ -74,13 +77,21 @@ set_output_delay {*}$fabric_outside -max 1250 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # scan ports
+# Chain 0 holds the fabric_clk registers, so its ports count from that clock.
 set scan_budget [expr {0.5 * $core_period}]
-set scan_inputs [get_ports -filter "direction == input" scan_*]
-set scan_outputs [get_ports -filter "direction == output" scan_*]
+set scan_inputs [get_ports -filter "direction == input" {scan_en test_mode scan_in[*]}]
+set scan_inputs [lsearch -all -inline -not -exact $scan_inputs [get_ports {scan_in[0]}]]
+set scan_outputs [get_ports -filter "direction == output" {scan_out[*]}]
+set scan_outputs [lsearch -all -inline -not -exact $scan_outputs [get_ports {scan_out[0]}]]
 set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+set fabric_scan_budget 1250
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[0]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[0]}]
 
 # Resets are asserted asynchronously and released through the reset synchronizers,
 # so they get the crossing bound and no hold check.

@@ -715,9 +715,23 @@ pins, therefore get one delay cell each.
 
 The macro outputs gain the offset and the register-to-macro paths lose it.
 Paths from one macro to another gain nothing, since both ends are on the
-early branch. Port registers are balanced to the mean arrival of the tree.
-fabric_clk has a small tree of its own for ``brg_regs`` and its synchronizers.
-Clock gates are the ICGs described under Modes and test.
+early branch. fabric_clk has a small tree of its own for ``brg_regs`` and its
+synchronizers. Clock gates are the ICGs described under Modes and test.
+
+Port registers are balanced to the mean arrival of the tree, because every
+port budget counts from that mean. The sign-off window is 5% of the period
+(55 ps on core_clk) at every corner. The tree builder leaves the registers at
+the far edges late and some gated ones early, up to about 100 ps at SS, so
+the clock tree stage moves the driver of each port register's clock net (a
+leaf buffer or a clock gate) onto the tree net whose arrival makes up the
+offset, allowing for the new wire.
+
+A clock gate is clocked ahead of its registers by its own delay and that of
+the subtree below it. That matters for the member output register, whose gate
+enable comes from ``memm_req_ready`` late in the cycle. With one gate over
+all 303 bits the gate's clock came 228 ps ahead of the mean at SS, which left
+the ready pin 86 ps. The register is therefore split over sixteen gates of
+19 bits, each small enough to clock its slice without a subtree.
 
 Power grid
 ----------
@@ -775,8 +789,9 @@ At the ports, 65% of 1,111 ps is 722 ps, so the member interfaces leave
 and inputs go into flops, except ``memm_req_ready``. It must
 steer the request output stage in the same cycle, because a sender that
 sees ready a cycle late cannot tell whether its beat was taken. It drives
-the hold enable of the output register (about 305 flops) through a buffer
-tree inside the 356 ps. The response side registers ``memm_rsp_ready`` and
+the enables of the sixteen clock gates of the output register (303 flops)
+through a small buffer tree inside the 356 ps, less the gates' setup and
+their clock's lead over the mean arrival. The response side registers ``memm_rsp_ready`` and
 takes the extra beat into a two-entry skid buffer.
 
 The CXL ports leave 1,111 - 500 - 33 = 578 ps for the wire between pin and

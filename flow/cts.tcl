@@ -5,7 +5,6 @@ source $platform/fastroute.tcl
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/cts
 file mkdir $reports
-set func_sdc $::env(FLOW_SDC)
 
 # Early offset window at the fast corner, in ps
 set offset_least 35
@@ -30,9 +29,14 @@ proc rise_arrival {pin corner side} {
   return $found
 }
 
+# Pins are kept by name, and found again by a direct lookup.
+proc find_pins {names} {
+  lmap name $names {sta::find_pin $name}
+}
+
 proc earliest {pins corner side} {
   set found ""
-  foreach pin $pins {
+  foreach pin [find_pins $pins] {
     set time [rise_arrival $pin $corner $side]
     if {$time ne "" && ($found eq "" || $time < $found)} {
       set found $time
@@ -65,7 +69,7 @@ foreach macro $macros {
   set data_pins {}
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     if {[get_property $pin is_clock]} {
-      dict lappend macro_clock_pins $name $pin
+      dict lappend macro_clock_pins $name [get_full_name $pin]
     } else {
       lappend data_pins $pin
     }
@@ -73,9 +77,11 @@ foreach macro $macros {
   set clock_pins {}
   foreach cell [get_fanin -to $data_pins -startpoints_only -only_cells -flat] {
     if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-    lappend clock_pins {*}[get_pins -of_objects $cell -filter "is_register_clock"]
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+      lappend clock_pins [get_full_name $pin]
+    }
   }
-  dict set feeding_clock_pins $name $clock_pins
+  dict set feeding_clock_pins $name [lsort -unique $clock_pins]
 }
 puts "cts: [llength $macros] macros, [llength [join [dict values $macro_clock_pins]]] macro clock pins"
 
@@ -83,7 +89,7 @@ puts "cts: [llength $macros] macros, [llength [join [dict values $macro_clock_pi
 # afterwards through a branch of their own, so the builder neither balances them
 # against the registers nor puts them on its macro tree.
 dict for {name pins} $macro_clock_pins {
-  foreach pin $pins {
+  foreach pin [find_pins $pins] {
     [sta::sta_to_db_pin $pin] disconnect
   }
 }
@@ -94,6 +100,12 @@ dict for {name pins} $macro_clock_pins {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -apply_ndr none -repair_clock_nets
+
+# Constrain again with the tree in place, so that the port budgets count from
+# the registers' mean arrival and the macros lose their planned ideal offset.
+unset_clock_latency [find_pins [join [dict values $macro_clock_pins]]]
+set ::clock_tree_built 1
+constrain_design
 set_propagated_clock [all_clocks]
 update_arrivals
 
@@ -167,7 +179,7 @@ foreach cluster $clusters {
   }
   set net [odb::dbNet_create $block core_clk_macro_$index]
   $net setSigType CLOCK
-  foreach pin $pins {
+  foreach pin [find_pins $pins] {
     set iterm [sta::sta_to_db_pin $pin]
     $iterm connect $net
     lassign [location $iterm] x y
@@ -187,18 +199,14 @@ foreach cluster $clusters {
   $wire setSigType CLOCK
   [$launch findITerm Y] connect $wire
   [$buffer findITerm A] connect $wire
-  set feeding [dict create]
-  foreach register $registers {
-    dict set feeding [get_full_name $register] $register
-  }
   lappend branches [dict create index $index x $x y $y \
-    pins $pins registers [dict values $feeding] head $launch cells [list $launch] delays 0 tap ""]
+    pins $pins registers [lsort -unique $registers] head $launch cells [list $launch] delays 0 tap ""]
   incr index
 }
 global_connect
 
 # Tap choice. Taps near a macro column are mostly late leaf nets, so the search
-# widens until a tree net early enough for the target offset turns up. A launch
+# widens until a tree net within 25 ps before the goal turns up. A launch
 # BUFx12 sits beside the tap, so that the wire to the cluster loads the tree net
 # with one input only. A branch outside the window moves to the tap whose
 # arrival makes up the difference, and one above it with no later tap gets a
@@ -213,7 +221,7 @@ proc tap_candidates {x y goal} {
       lassign $tap net time tap_x tap_y
       if {abs($tap_x - $x) + abs($tap_y - $y) <= $limit} {
         lappend near $tap
-        if {$time <= $goal} {
+        if {$time <= $goal && $time >= $goal - 25} {
           incr early
         }
       }
@@ -235,7 +243,7 @@ proc connect_tap {branch tap} {
 
 proc branch_offset {branch} {
   set latest ""
-  foreach pin [dict get $branch pins] {
+  foreach pin [find_pins [dict get $branch pins]] {
     set time [rise_arrival $pin fast min]
     if {$latest eq "" || $time > $latest} {
       set latest $time
@@ -253,7 +261,7 @@ proc add_delay {branch} {
   lassign [$head getLocation] x y
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$head findITerm A] disconnect
   [$head findITerm A] connect $net
@@ -284,49 +292,227 @@ foreach branch $branches {
 set branches $updated
 global_connect
 
-for {set round 0} {$round < 12} {incr round} {
-  update_arrivals
-  set changed 0
-  set updated {}
-  foreach branch $branches {
-    set offset [branch_offset $branch]
-    if {$offset >= $offset_least && $offset <= $offset_most} {
-      lappend updated $branch
-      continue
-    }
-    set candidates [dict get $branch candidates]
-    set tap [dict get $branch tap]
-    set goal [expr {[lindex $candidates $tap 1] + $offset - $offset_target}]
-    set choice [expr {[llength $candidates] - 1}]
-    for {set index 0} {$index < [llength $candidates]} {incr index} {
-      if {[lindex $candidates $index 1] <= $goal} {
-        set choice $index
-        break
+proc adjust_branches {rounds} {
+  global branches offset_least offset_most offset_target
+  for {set round 0} {$round < $rounds} {incr round} {
+    update_arrivals
+    set changed 0
+    set updated {}
+    foreach branch $branches {
+      set offset [branch_offset $branch]
+      if {$offset >= $offset_least && $offset <= $offset_most} {
+        lappend updated $branch
+        continue
       }
+      set candidates [dict get $branch candidates]
+      set tap [dict get $branch tap]
+      set goal [expr {[lindex $candidates $tap 1] + $offset - $offset_target}]
+      set choice [expr {[llength $candidates] - 1}]
+      for {set index 0} {$index < [llength $candidates]} {incr index} {
+        if {[lindex $candidates $index 1] <= $goal} {
+          set choice $index
+          break
+        }
+      }
+      if {$choice != $tap} {
+        dict set branch tap $choice
+        connect_tap $branch [lindex $candidates $choice]
+        incr changed
+      } elseif {$offset > $offset_most && [dict get $branch delays] < 10} {
+        set branch [add_delay $branch]
+        incr changed
+      }
+      lappend updated $branch
     }
-    if {$choice != $tap} {
-      dict set branch tap $choice
-      connect_tap $branch [lindex $candidates $choice]
-      incr changed
-    } elseif {$offset > $offset_most && [dict get $branch delays] < 6} {
-      set branch [add_delay $branch]
-      incr changed
-    }
-    lappend updated $branch
+    set branches $updated
+    puts "cts: branch round $round, $changed branches changed"
+    if {!$changed} break
   }
-  set branches $updated
-  puts "cts: branch round $round, $changed branches changed"
-  if {!$changed} break
 }
 
-# Legalize, then constrain again with the tree in place, so that the port
-# budgets count from the registers' mean arrival.
+adjust_branches 12
+
+# Port registers
+# The port budgets count from the mean clock arrival of the registers, so the
+# registers on port paths must sit near that mean at every corner. The tree
+# leaves them up to 100 ps off at SS, late on the far edges and early where a
+# gate's subtree is short. The driver of each of their clock nets (a leaf
+# buffer or a clock gate) moves to the tree net whose arrival makes up its
+# registers' mean offset. A tree net takes at most four such moves.
+set port_inputs [get_ports -filter "direction == input" {cxl* mem*}]
+set port_outputs [get_ports -filter "direction == output" {cxl* mem*}]
+set port_cells [concat \
+  [get_fanout -from $port_inputs -endpoints_only -only_cells -flat] \
+  [get_fanin -to $port_outputs -startpoints_only -only_cells -flat]]
+set port_clock_pins {}
+foreach cell $port_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+    lappend port_clock_pins [get_full_name $pin]
+  }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+set register_clock_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  lappend register_clock_pins [get_full_name $pin]
+}
+puts "cts: [llength $port_clock_pins] port registers of [llength $register_clock_pins] on core_clk"
+
+# Midway between the early and late arrival at the slow corner, as the port
+# budgets take it.
+proc slow_arrival {pin} {
+  expr {([rise_arrival $pin slow min] + [rise_arrival $pin slow max]) / 2}
+}
+
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next eq "NULL"} continue
+      lappend queue $next
+      lappend found [list $next [slow_arrival [get_pins [$inst getName]/Y]] {*}[location $output]]
+    }
+  }
+  return $found
+}
+
+# Nets below a driver, which it must never be moved onto
+proc nets_below {inst} {
+  set found {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      lappend found [$net getName]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+          lappend queue [$load getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The wire from a tree net to a moved driver adds its Elmore delay on M5
+# (19.3 ohm and 0.172 fF a micron, so 0.00166 ps per square micron) and about
+# 0.05 ps a micron for the driving buffer.
+set wire_square 0.00166
+set wire_linear 0.05
+# Each round measures, keeps the best assignment seen, then moves. Moves load
+# the tree and shift the mean, so the last round can be worse than an earlier
+# one, and the best assignment is put back at the end.
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set tap_loads [dict create]
+set best_worst ""
+set best_inputs {}
+for {set round 0} {$round <= 6} {incr round} {
+  update_arrivals
+  set sum 0.0
+  foreach pin [find_pins $register_clock_pins] {
+    set sum [expr {$sum + [slow_arrival $pin]}]
+  }
+  set mean [expr {$sum / [llength $register_clock_pins]}]
+  set offsets [dict create]
+  foreach pin [find_pins $port_clock_pins] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    dict lappend offsets [[$driver getInst] getName] [expr {[slow_arrival $pin] - $mean}]
+  }
+  set nets [tree_nets]
+  set moved 0
+  set worst 0.0
+  set outside 0
+  dict for {name values} $offsets {
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {abs($offset) > 40} {
+      incr outside
+    }
+  }
+  if {$best_worst eq "" || $worst < $best_worst} {
+    set best_worst $worst
+    set best_inputs {}
+    dict for {name values} $offsets {
+      set input [clock_input [$block findInst $name]]
+      lappend best_inputs $name [[$input getNet] getName]
+    }
+  }
+  if {$round == 6} break
+  dict for {name values} $offsets {
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {abs($offset) <= 20} continue
+    set driver [$block findInst $name]
+    set input [clock_input $driver]
+    if {$input eq ""} continue
+    set goal [expr {[slow_arrival [get_pins [$driver getName]/[[$input getMTerm] getName]]] - $offset}]
+    lassign [location $input] x y
+    set below [nets_below $driver]
+    set best ""
+    foreach reach {40 80 120} {
+      set limit [ord::microns_to_dbu $reach]
+      foreach candidate $nets {
+        lassign $candidate net time tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance > $limit || [$net getName] in $below} continue
+        if {[dict exists $tap_loads [$net getName]] && [dict get $tap_loads [$net getName]] >= 4} continue
+        set length [ord::dbu_to_microns $distance]
+        set miss [expr {abs($time + $wire_square * $length * $length + $wire_linear * $length - $goal)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $net]
+        }
+      }
+      if {$best ne "" && [lindex $best 0] <= 15} break
+    }
+    if {$best eq "" || [lindex $best 1] eq [$input getNet] || [lindex $best 0] > abs($offset) / 2} continue
+    $input disconnect
+    $input connect [lindex $best 1]
+    dict incr tap_loads [[lindex $best 1] getName]
+    incr moved
+  }
+  puts "cts: port round $round, mean [format %.1f $mean] ps, worst port net [format %.1f $worst] ps, $outside of [dict size $offsets] over 40 ps, $moved drivers moved"
+  if {!$moved} break
+}
+foreach {name net} $best_inputs {
+  set input [clock_input [$block findInst $name]]
+  if {[[$input getNet] getName] ne $net} {
+    $input disconnect
+    $input connect [$block findNet $net]
+  }
+}
+puts "cts: port registers kept at the best round, worst port net [format %.1f $best_worst] ps"
+
+# Legalizing moves the branch buffers a little, so the offsets are checked again.
 detailed_placement
 global_connect
-set ::clock_tree_built 1
-constrain_design
-set_propagated_clock [all_clocks]
+adjust_branches 4
+detailed_placement
+global_connect
 update_arrivals
+
+# setup repair with the tree in place
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 -max_passes 4
 
 # Hold repair at the fast corner. The kit's HB delay cells are barred with the
 # other weak cells, so they are released for this repair only.
@@ -335,6 +521,41 @@ if {[catch {repair_timing -hold -hold_margin 2 -allow_setup_violations -max_buff
   puts "cts: hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells */HB*]
+
+# Reports in functional mode, written before the shift constraints are read
+# because a second SDC in one session keeps the first one's port delays.
+detailed_placement
+global_connect
+update_arrivals
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner -digits 1 > $reports/skew_$corner.txt
+  report_clock_latency -scenes $corner -digits 1 > $reports/latency_$corner.txt
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5 -digits 1 > $reports/setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5 -digits 1 > $reports/hold_$corner.txt
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set table [open $reports/macro_offsets.txt w]
+puts $table "macro ff_macro ff_registers ff_offset ss_macro ss_registers ss_offset"
+dict for {name pins} $macro_clock_pins {
+  set row $name
+  foreach {corner side} {fast min slow max} {
+    set macro ""
+    foreach pin [find_pins $pins] {
+      set time [rise_arrival $pin $corner $side]
+      if {$macro eq "" || $time > $macro} {
+        set macro $time
+      }
+    }
+    set register [earliest [dict get $feeding_clock_pins $name] $corner $side]
+    lappend row [format %.1f $macro] [format %.1f $register] [format %.1f [expr {$register - $macro}]]
+  }
+  puts $table [join $row " "]
+}
+close $table
+puts [exec cat $reports/macro_offsets.txt]
 
 # Shift mode paths (SI from the previous flop) get their own hold repair.
 if {[info exists ::env(SHIFT_SDC)]} {
@@ -354,38 +575,3 @@ detailed_placement
 check_placement -verbose
 global_connect
 write_stage cts
-
-# reports, functional mode
-set ::env(FLOW_SDC) $func_sdc
-constrain_design
-set_propagated_clock [all_clocks]
-update_arrivals
-foreach corner {slow fast} {
-  report_clock_skew -scenes $corner -digits 1 > $reports/skew_$corner.txt
-  report_clock_latency -scenes $corner -digits 1 > $reports/latency_$corner.txt
-  report_checks -path_delay max -scenes $corner -format end -group_path_count 5 -digits 1 > $reports/setup_$corner.txt
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 5 -digits 1 > $reports/hold_$corner.txt
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-set table [open $reports/macro_offsets.txt w]
-puts $table "macro ff_macro ff_registers ff_offset ss_macro ss_registers ss_offset"
-dict for {name pins} $macro_clock_pins {
-  set row $name
-  foreach {corner side} {fast min slow max} {
-    set macro ""
-    foreach pin $pins {
-      set time [rise_arrival $pin $corner $side]
-      if {$macro eq "" || $time > $macro} {
-        set macro $time
-      }
-    }
-    set register [earliest [dict get $feeding_clock_pins $name] $corner $side]
-    lappend row [format %.1f $macro] [format %.1f $register] [format %.1f [expr {$register - $macro}]]
-  }
-  puts $table [join $row " "]
-}
-close $table
-puts [exec cat $reports/macro_offsets.txt]

@@ -222,28 +222,44 @@ module brg_member_if (
     end
   end
 
-  // Timing exception: mem_req_ready enables the output register's clock gate and
-  // steers the skid pointers in the same cycle. The gate's latch is open while the
+  // Timing exception: mem_req_ready enables the output register's clock gates and
+  // steers the skid pointers in the same cycle. A gate's latch is open while the
   // clock is low, so a ready that arrives late in the cycle still reaches the edge
-  // that ends it, and the pin drives one gate instead of a hold mux per bit.
-  logic skid_read_pointer;
-  logic skid_write_pointer;
-  logic out_gated_clock;
+  // that ends it, and the pin drives gates instead of a hold mux per bit.
+  // The register is split over sixteen gates. Each gate then clocks its slice
+  // without a subtree of its own, so its clock pin is not much earlier than the
+  // registers' and the ready keeps most of the member budget.
+  localparam int OUT_BITS = $bits(request_beat_t);
+  localparam int OUT_GATES = 16;
+  localparam int SLICE_BITS = (OUT_BITS + OUT_GATES - 1) / OUT_GATES;
 
-  brg_clock_gate out_gate (
-    .enable      (!out_valid || mem_req_ready),
-    .test_enable (scan_en),
-    .clock       (core_clk),
-    .gated_clock (out_gated_clock)
-  );
+  logic                skid_read_pointer;
+  logic                skid_write_pointer;
+  logic                out_enable;
+  logic [OUT_BITS-1:0] out_next;
+  logic [OUT_BITS-1:0] out_bits;
 
-  always_ff @(posedge out_gated_clock) begin
-    if (skid_count != '0) begin
-      out_beat <= skid_beat[skid_read_pointer];
-    end else begin
-      out_beat <= enter_beat;
+  assign out_enable = !out_valid || mem_req_ready;
+  assign out_next = skid_count != '0 ? skid_beat[skid_read_pointer] : enter_beat;
+
+  for (genvar slice = 0; slice < OUT_GATES; slice++) begin : out_slice
+    localparam int LOW = slice * SLICE_BITS;
+    localparam int HIGH = LOW + SLICE_BITS > OUT_BITS ? OUT_BITS - 1 : LOW + SLICE_BITS - 1;
+    logic gated_clock;
+
+    brg_clock_gate gate (
+      .enable      (out_enable),
+      .test_enable (scan_en),
+      .clock       (core_clk),
+      .gated_clock (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      out_bits[HIGH:LOW] <= out_next[HIGH:LOW];
     end
   end
+
+  assign out_beat = out_bits;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

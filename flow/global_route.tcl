@@ -1,0 +1,42 @@
+# Global route, repair against routed parasitics, congestion and antenna reports
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/common.tcl
+read_stage $::env(STAGE_DIR)/cts.odb
+source $platform/fastroute.tcl
+set_propagated_clock [all_clocks]
+set reports $::env(STAGE_DIR)/global_route
+file mkdir $reports
+
+# Congestion is let through so that the overflow can be read from the report and
+# the map. On the first full netlist nine overflow iterations took seven minutes.
+set congestion_iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)] ? $::env(ROUTE_CONGESTION_ITERATIONS) : 50}]
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt \
+  -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# repair with routed wires
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 2 -allow_setup_violations -max_buffer_percent 5
+set_dont_use [get_lib_cells */HB*]
+detailed_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1 > $reports/setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 > $reports/hold_fast.txt
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/setup_paths.txt
+
+# ASAP7 has no antenna rules and no diode cell, so the check stands in for repair.
+check_antennas -report_file $reports/antenna.rpt
+
+write_stage global_route
