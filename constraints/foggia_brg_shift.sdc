@@ -43,10 +43,13 @@ set fabric_outside [at_mean_arrival fabric_clk]
 # Every port has half the shift period. In test mode the resets pass straight to
 # the registers, so they are timed like data.
 set port_budget 5000
-set core_inputs [get_ports -filter "direction == input" {cxl* mem* scan_* test_mode core_rst_n}]
-set core_outputs [get_ports -filter "direction == output" {cxl* mem* scan_*}]
-set fabric_inputs [get_ports -filter "direction == input" {ahb_* fabric_rst_n}]
-set fabric_outputs [get_ports -filter "direction == output" ahb_*]
+# Chain 0 holds the fabric_clk registers, so its ports count from that clock.
+set core_inputs [get_ports -filter "direction == input" {cxl* mem* scan_en scan_in[*] test_mode core_rst_n}]
+set core_inputs [lsearch -all -inline -not -exact $core_inputs [get_ports {scan_in[0]}]]
+set core_outputs [get_ports -filter "direction == output" {cxl* mem* scan_out[*]}]
+set core_outputs [lsearch -all -inline -not -exact $core_outputs [get_ports {scan_out[0]}]]
+set fabric_inputs [get_ports -filter "direction == input" {ahb_* fabric_rst_n scan_in[0]}]
+set fabric_outputs [get_ports -filter "direction == output" {ahb_* scan_out[0]}]
 set_input_delay {*}$core_outside -max $port_budget $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $port_budget $core_outputs

@@ -107,3 +107,35 @@ backend-layout-check: $(BACKEND_DIR)/route.odb
 power-sources: $(FLOW_DIR)/pdn.odb
 	$(BACKEND_SETTINGS) SOURCE_DB=$(FLOW_DIR)/pdn.odb SOURCE_TOML=signoff/foggia_brg.power.toml \
 	  openroad -no_init -exit scripts/power_sources.tcl
+
+# Bad inputs: each of the project's own layout checks must fail on its case.
+CASES_DIR ?= build/cases
+FLOORPLAN_FAULTS = slvt grid utilization scan scan_enable pin_side
+
+# Runs $(1) and succeeds only if it fails, logging to $(2).
+define expect_failure
+	@if $(1) > $(2) 2>&1; then echo "check-cases: $(2) passed a bad input"; exit 1; \
+	else echo "check-cases: failed as expected, $$(grep -m1 -i fail $(2))"; fi
+endef
+
+.PHONY: check-cases
+check-cases: $(FLOW_DIR)/place.odb
+	mkdir -p $(CASES_DIR)
+	$(PYTHON_EXE) tests/cases/gds_layers.py $(CASES_DIR)
+	$(call expect_failure,$(PYTHON_EXE) scripts/check_gds_layers.py $(CASES_DIR)/gds_shape_on_m8.gds --technology $(KLAYOUT_TECH),$(CASES_DIR)/gds_m8.log)
+	$(call expect_failure,$(BACKEND_SETTINGS) CHECK_DB=tests/cases/clock_tree_late_macro.def FLOW_SDC=tests/cases/clock_tree_late_macro.sdc \
+	  openroad -no_init -exit scripts/check_clock_tree.tcl,$(CASES_DIR)/clock_late_macro.log)
+	$(call expect_failure,$(BACKEND_SETTINGS) CHECK_DB=tests/cases/clock_tree_late_macro.def FLOW_SDC=tests/cases/clock_tree_slew_limit.sdc \
+	  openroad -no_init -exit scripts/check_clock_tree.tcl,$(CASES_DIR)/clock_slew.log)
+	for fault in $(FLOORPLAN_FAULTS); do \
+	  FAULT=$$fault STAGE_DB=$(FLOW_DIR)/place.odb OUT_DB=$(CASES_DIR)/floorplan_$$fault.odb \
+	    openroad -no_init -exit tests/cases/floorplan_faults.tcl > $(CASES_DIR)/floorplan_$$fault.make.log 2>&1 || exit 1; \
+	  if $(BACKEND_SETTINGS) STAGE_DB=$(CASES_DIR)/floorplan_$$fault.odb CHECK_LEGAL_CELLS=1 openroad -no_init -exit \
+	    scripts/check_floorplan.tcl > $(CASES_DIR)/floorplan_$$fault.log 2>&1; then \
+	    echo "check-cases: floorplan check passed the $$fault fault"; exit 1; fi; \
+	  echo "check-cases: floorplan $$fault failed as expected, $$(grep -m1 FAIL $(CASES_DIR)/floorplan_$$fault.log)"; \
+	done
+	python3 tests/cases/scan_broken_chain.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(CASES_DIR)/scan_cut --fault cut --chain 3
+	$(call expect_failure,$(MAKE) scan-sim SCAN_NETLIST=$(CASES_DIR)/scan_cut/netlist.v \
+	  SCAN_CHAINS=$(CASES_DIR)/scan_cut/scan_chains.txt SCAN_SIM_DIR=$(CASES_DIR)/scan_cut_sim,$(CASES_DIR)/scan_cut.log)

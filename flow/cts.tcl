@@ -110,29 +110,34 @@ set_propagated_clock [all_clocks]
 update_arrivals
 
 # Branch taps. Only nets of the ungated core_clk tree qualify, found by walking
-# forward from the port through buffers.
+# forward from the port through buffers, and never the macro branches' own nets.
 proc location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set taps {}
-set queue [list [[$block findBTerm core_clk] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    set next [$output getNet]
-    if {$next eq "NULL"} continue
-    lappend queue $next
-    set time [rise_arrival [get_pins [$inst getName]/Y] fast min]
-    lappend taps [list $next $time {*}[location $output]]
+proc collect_taps {} {
+  global taps
+  set taps {}
+  set queue [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match core_clk_macro_* [$inst getName]]} continue
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next eq "NULL"} continue
+      lappend queue $next
+      set time [rise_arrival [get_pins [$inst getName]/Y] fast min]
+      lappend taps [list $next $time {*}[location $output]]
+    }
   }
 }
+
+collect_taps
 puts "cts: [llength $taps] tap nets in the core_clk tree"
 
 # Clusters: macros in one column (centres within 10 um in x) are taken two at a
@@ -285,8 +290,7 @@ foreach branch $branches {
     }
   }
   connect_tap $branch $choice
-  dict set branch candidates $candidates
-  dict set branch tap [lsearch -exact $candidates $choice]
+  dict set branch tap [lindex $choice 0]
   lappend updated $branch
 }
 set branches $updated
@@ -296,6 +300,7 @@ proc adjust_branches {rounds} {
   global branches offset_least offset_most offset_target
   for {set round 0} {$round < $rounds} {incr round} {
     update_arrivals
+    collect_taps
     set changed 0
     set updated {}
     foreach branch $branches {
@@ -304,19 +309,20 @@ proc adjust_branches {rounds} {
         lappend updated $branch
         continue
       }
-      set candidates [dict get $branch candidates]
-      set tap [dict get $branch tap]
-      set goal [expr {[lindex $candidates $tap 1] + $offset - $offset_target}]
-      set choice [expr {[llength $candidates] - 1}]
-      for {set index 0} {$index < [llength $candidates]} {incr index} {
-        if {[lindex $candidates $index 1] <= $goal} {
-          set choice $index
+      set head [dict get $branch head]
+      set tap_time [rise_arrival [get_pins [$head getName]/A] fast min]
+      set goal [expr {$tap_time + $offset - $offset_target}]
+      set candidates [tap_candidates [dict get $branch x] [dict get $branch y] $goal]
+      set choice [lindex $candidates end]
+      foreach candidate $candidates {
+        if {[lindex $candidate 1] <= $goal} {
+          set choice $candidate
           break
         }
       }
-      if {$choice != $tap} {
-        dict set branch tap $choice
-        connect_tap $branch [lindex $candidates $choice]
+      if {[lindex $choice 0] ne [dict get $branch tap]} {
+        dict set branch tap [lindex $choice 0]
+        connect_tap $branch $choice
         incr changed
       } elseif {$offset > $offset_most && [dict get $branch delays] < 10} {
         set branch [add_delay $branch]
@@ -376,7 +382,7 @@ proc tree_nets {} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match core_clk_macro_* [$inst getName]]} continue
       set output [$inst findITerm Y]
       set next [$output getNet]
       if {$next eq "NULL"} continue
@@ -550,6 +556,9 @@ dict for {name pins} $macro_clock_pins {
       }
     }
     set register [earliest [dict get $feeding_clock_pins $name] $corner $side]
+    if {$macro eq "" || $register eq ""} {
+      error "cts: no $corner arrival at $name or its registers"
+    }
     lappend row [format %.1f $macro] [format %.1f $register] [format %.1f [expr {$register - $macro}]]
   }
   puts $table [join $row " "]

@@ -17,7 +17,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# repair with routed wires
+# repair with routed wires, then reroute what moved
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
 unset_dont_use [get_lib_cells */HB*]
@@ -25,7 +26,6 @@ repair_timing -hold -hold_margin 2 -allow_setup_violations -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*]
 detailed_placement
 global_connect
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 
 estimate_parasitics -global_routing

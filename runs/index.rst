@@ -120,3 +120,13 @@ its record.
      - \-
      - 14,183 (synthesis)
      - Back end from the current placement
+   * - 011
+     - 02a5ead
+     - clock tree and hold repair
+     - -76 (after repair; -222 in a fresh session)
+     - -0.18
+     - 2
+     - \-
+     - \-
+     - 14,183 (synthesis)
+     - Clock tree with the constraints corrected
