@@ -620,9 +620,31 @@ about 14,200 um2 of standard cells, and global placement sees about
    width = sqrt((17,200 + 16,000) / 0.5 / 1.4) = 218 um
 
 Timing repair adds about 1,500 um2 of buffers, so the flow uses 232 um by
-324.8 um until RTL freeze, which puts global placement near 44%. The macro columns keep
+324.8 um, which puts global placement near 44%. The macro columns keep
 their widths and the logic columns grow in proportion, so the column table
 below is drawn for the planned 195 um core.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that declares it in the README. From then
+on an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit. The outline follows from the area measured on
+the frozen RTL after placement and timing repair (run 012), 17,540 um2 of
+standard cells and 17,211 um2 of macros (eight tag arrays of 234.1 um2, eight
+payload arrays of 361.2 um2 and eight buffer macros of 1,556.1 um2):
+
+   core area = (17,540 + 17,211) / 0.5 = 69,502 um2
+
+   width = sqrt(69,502 / 1.4) = 222.8 um, height = 311.9 um
+
+The clock tree and hold repair add about 3% of cells on top, which the
+placement figure leaves out. The layout keeps the 232 um by 324.8 um core
+(75,354 um2, die 236.3 um by 329.1 um with the 2.16 um margin), 46.1% at
+placement, because it was closed at that size and lies within the
+floorplan check's band of 40 to 60%. A core of 222.8 um by 311.9 um (die
+227.1 um by 316.2 um) is the outline that the rule gives, and the next
+floorplan change takes it.
 
 Data flows west to east, so the core is laid out in five columns. A macro
 column is the macro width plus a 2 um halo on each side, and the logic

@@ -130,3 +130,13 @@ its record.
      - \-
      - 14,183 (synthesis)
      - Clock tree with the constraints corrected
+   * - 012
+     - 942086b
+     - clock tree and hold repair
+     - -89.5 (-11.7 before hold repair)
+     - -0.62
+     - 2
+     - \-
+     - \-
+     - 14,207 (synthesis)
+     - Split output gates and port registers at the mean

@@ -7,48 +7,73 @@ banked tracker, and issues them to four DDR5 channel controllers. It is one
 flat block on ASAP7 with M8 and M9 removed, at 900 MHz, with 24 SRAM macros.
 The design is not signed off.
 
-![Placement of commit 03adf2f after timing repair: macros red, standard cells blue](doc/layout_placed.png)
+![Layout of run 012 after the clock tree and hold repair: macros red, standard cells blue](doc/layout_placed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the placed database
-of run 009.
+The picture is drawn by `scripts/layout_picture.py` from the clock tree
+database of run 012 (commit 942086b).
 
 ## Status
 
-Figures are from commit 03adf2f (RTL of c2dfb10) unless a row names another. Runs are
-recorded in `runs/`.
+The RTL is frozen at the commit that declares it (see "RTL freeze" in
+`doc/spec.rst`): 17,540 um2 of standard cells and 17,211 um2 of macros after
+placement, which at 50% utilization and a 1.4 height-to-width ratio give a
+core of 222.8 um by 311.9 um (die 227.1 um by 316.2 um). The layout still uses
+the 232 um by 324.8 um core on which placement was closed.
+
+Figures name the run that made them; runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, placed | WNS no worse than -55 ps at placement | WNS -10 ps, TNS -0.01 ns after repair_timing (one endpoint) | run 009 |
+| core_clk at SS, 0.63 V, 100 C, placed | WNS no worse than -55 ps at placement | WNS -14.5 ps, TNS -0.01 ns after repair_timing (one endpoint) | run 012 placement |
+| core_clk after the clock tree | met at sign-off | WNS -11.7 ps (four endpoints) after setup repair, -89.5 ps (TNS -0.62 ns) after 7,958 hold cells, estimated wires | run 012 clock tree |
+| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 41.4 to 72.2 ps | run 012, `cts/macro_offsets.txt` |
+| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 20.2 ps at SS, estimated wires | run 012 clock tree stage |
 | Issue latency without contention | at most 7 cycles | 6 | bench `+test=latency` |
 | M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | bench `+test=accepts` |
 | DRS lines per 1,000 cycles | at least 998 | 735 (missed) | bench `+test=workload` |
 | Bench runs (ten) | pass | pass | `signoff run --only bench` |
-| Mutants | 26 of 30 overall, 14 of 20 in control | pass, 29 of 30 and 20 of 20 (one survivor: a write buffer arbiter's reset order) | `make ci` on commit 03adf2f |
+| Line and branch coverage | 90% each | 100% and 100% (two exclusions with reasons) | `make ci` |
+| Mutants | 26 of 30 overall, 14 of 20 in control | pass, 29 of 30 and 20 of 20 (one survivor: a write buffer arbiter's reset order) | `make ci` |
 | Four-state reset check | no unknown control output | pass | `make xcheck` |
 | Constraints, both modes | sdc, constrained, exceptions | pass | `signoff run --early` on the global placement |
-| Standard cells | about 50,000 planned | 111,338 (14,183 um2) | run 009 synthesis |
-| Utilization | 50% | 44% at global placement, 46% after repair, at 232 um by 324.8 um | run 009 |
-| Grid share of M6 and M7 tracks | at most 30% | M6 26.2% (1,330 of 5,071 tracks), M7 26.6% (966 of 3,625) | floorplan check in CI, commit 03adf2f |
-| SLVT share | at most 32% | 0.8% (981 of 121,752 placed cells) | query on the run 009 database, not yet a committed check |
-| Clock tree, routing, IR drop, DRC, LVS, GDS layers | per specification | not reached: the clock tree stage stops in its last report and routing was only tried on an older database | runs 006 and 010 |
+| Standard cells | about 50,000 planned | 111,599 (14,207 um2) after synthesis | run 012 synthesis |
+| Utilization | 50% | 46.2% after placement at 232 um by 324.8 um | floorplan check, run 012 |
+| Grid share of M6 and M7 tracks | at most 30% | M6 26.2% (1,330 of 5,071 tracks), M7 26.6% (966 of 3,625) | floorplan check, run 012 |
+| SLVT share | at most 32% | 0.8% of 122,209 placed cells | floorplan check, run 012 |
+| Scan shift through all 16 chains | every chain shifts | pass on the clock-tree netlist of run 012 | `make scan-sim` |
+| Routing, IR drop, DRC, LVS, GDS layers | per specification | not reached yet: global routing of run 012 is the next step | runs 006 and 012 |
 
 Open items are listed in `signoff/pending`. The read workload misses its
 target because the bench's members return ready responses in random order,
 so a member's line for one port blocks its lines for the other port while
 each read-return buffer only drains at its egress rate. Three structures were
-tried (`signoff/pending` gives their figures). Placement now meets its timing
-target, with the macros' planned early clock of 60 ps modelled in the SDC
-until the clock tree exists. The back end has only had a first pass, on an
-older database: the clock tree's early macro branch misses DR12's 35 ps on
-six macros, global routing leaves 794 overflowed edges, and detailed routing
-did not converge (run 006). The netlist is still about twice the planned size.
+tried (`signoff/pending` gives their figures).
+Timing closes at placement and nearly after the clock tree, but hold repair
+at the fast corner puts delay cells on the member response inputs and costs
+up to 90 ps of setup at SS. The back end has not yet reached a routed layout,
+so there is no GDS, no extracted timing and no sign-off run of the layout
+checks, IR drop, DRC or LVS. The netlist is still about twice the planned
+size.
+
+Every own check was seen to fail on its bad input with `make check-cases`:
+the GDS layer check on an M8 shape, the clock tree check on a late macro and
+on a slew limit no pin meets, the floorplan check on six faults from
+`tests/cases/floorplan_faults.tcl` (SLVT share, grid share, utilization, a
+flop without scan, a scan enable off `scan_en`, a pin on the wrong edge) and
+the scan simulation on a cut chain. The issue latency is a bench figure that
+the sign-off command holds to its limit. Clock skew and insertion are
+reported by `scripts/check_clock_tree.tcl`, which fails only on the macro
+offset and a clock slew limit, since the specification sets no other bound
+on them.
 
 Known weaknesses of the tests: the bench's pair and waiter cases assume eight
 banks, its commit case allows 24 cycles for the request to cross (an estimate,
-not a figure of the specification), and the mutant that inverts the reset order
+not a figure of the specification), the mutant that inverts the reset order
 of a write buffer's arbiter survives, because the specification sets no rule for
-how members share a write buffer.
+how members share a write buffer, and the scan simulation uses its own models
+of the scan flop and clock gate, because the kit's models ran every chain at
+about half its length in Verilator's zero-delay clock tree. The shift test
+cannot see two flops of one chain swapped, since length and polarity stay.
 
 ## Layout of the repository
 
@@ -56,9 +81,9 @@ how members share a write buffer.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `foggia_brg` |
 | `sram/` | behavioural models of the three macros |
-| `tb/` | self-checking top-level bench, four-state reset check in `tb/xcheck/` |
+| `tb/` | self-checking top-level bench, four-state reset check in `tb/xcheck/`, scan shift bench in `tb/scan/` |
 | `model/` | transaction-level reference model (Python), Murphi protocol models in `model/murphi/` |
-| `tests/cases/` | bench vectors generated by `model/gen_cases.py`, bad inputs for the clock tree and GDS layer checks |
+| `tests/cases/` | bench vectors generated by `model/gen_cases.py`, bad inputs for the clock tree, GDS layer, floorplan and scan checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | Yosys and OpenROAD stage scripts, the seven-metal technology script, CI checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
@@ -73,12 +98,16 @@ the build machine, with the ASAP7 platform under `$FLOW_HOME`. `make model`
 needs `rumur` (Debian package) and a C compiler.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
-checks (lock, design, bench, mutants), the flow through global placement with
-its stage and floorplan checks, `signoff run --early` on the placed database
-and the four-state check. Other targets: `make flow-place` (placement with
-repair), `make model` (Murphi models, outside CI, about eight minutes) and
-`make backend` (scan chains, clock tree, routing and hand-off views from the
-placed database) and `make signoff` (the back end and the whole sign-off, not
-yet reachable).
+checks (lock, design, bench, coverage, mutants), the flow through global
+placement with its stage and floorplan checks, `signoff run --early` on the
+placed database and the four-state check. Other targets: `make flow-place`
+(placement with repair), `make model` (Murphi models, outside CI, about eight
+minutes), `make backend` (scan chains, clock tree, global and detailed
+routing, hand-off views, and the clock tree, GDS layer and layout checks on
+the result), `make scan-sim` (the shift simulation of the final netlist),
+`make check-cases` (every own check on its bad inputs, each expected to fail),
+`make power-sources` (rewrites the M7 feed points in
+`signoff/foggia_brg.power.toml`) and `make signoff` (the whole back end, the
+scan and four-state simulations and the sign-off run).
 
 `build/` holds every output and is not committed.
