@@ -431,6 +431,27 @@ proc clock_input {inst} {
   return ""
 }
 
+# A buffer below a clock gate never leaves the gate's net, because that would
+# clock its registers ungated. The gate moves instead, with all its registers.
+proc movable_driver {inst} {
+  set cell $inst
+  while {![regexp {^ICG} [[$cell getMaster] getName]]} {
+    set input [clock_input $cell]
+    if {$input eq ""} {
+      return $inst
+    }
+    set source [[$input getNet] getFirstOutput]
+    if {$source eq "NULL"} {
+      return $inst
+    }
+    set cell [$source getInst]
+    if {![regexp {^(BUF|ICG)} [[$cell getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return $cell
+}
+
 set tap_loads [dict create]
 set best_worst ""
 set best_inputs {}
@@ -443,8 +464,8 @@ for {set round 0} {$round <= 6} {incr round} {
   set mean [expr {$sum / [llength $register_clock_pins]}]
   set offsets [dict create]
   foreach pin [find_pins $port_clock_pins] {
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    dict lappend offsets [[$driver getInst] getName] [expr {[slow_arrival $pin] - $mean}]
+    set driver [movable_driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]]
+    dict lappend offsets [$driver getName] [expr {[slow_arrival $pin] - $mean}]
   }
   set nets [tree_nets]
   set moved 0
