@@ -1,9 +1,9 @@
 Split output gates and port registers at the mean
 =================================================
 
-Run: ``make flow-place`` and ``make backend-cts`` at 8 threads on commit
-942086b's flow (the RTL of commit 942086b, with the member output register
-split over sixteen clock gates), core 232 um by 324.8 um.
+Run: ``make flow-place`` and ``make backend-cts`` at 8 threads, the RTL of
+commit 942086b (the member output register split over sixteen clock gates)
+and the flow of commit 20d9fd5, core 232 um by 324.8 um.
 
 Placement::
 

@@ -131,7 +131,7 @@ its record.
      - 14,183 (synthesis)
      - Clock tree with the constraints corrected
    * - 012
-     - 942086b
+     - 20d9fd5
      - clock tree and hold repair
      - -89.5 (-11.7 before hold repair)
      - -0.62

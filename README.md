@@ -10,7 +10,7 @@ The design is not signed off.
 ![Layout of run 012 after the clock tree and hold repair: macros red, standard cells blue](doc/layout_placed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the clock tree
-database of run 012 (commit 942086b).
+database of run 012 (commit 20d9fd5).
 
 ## Status
 
