@@ -140,3 +140,13 @@ its record.
      - \-
      - 14,207 (synthesis)
      - Split output gates and port registers at the mean
+   * - 013
+     - 3914acc
+     - global route (five extra iterations, no repair)
+     - -163.5
+     - -24.5
+     - -100.3
+     - 956
+     - \-
+     - 14,207 (synthesis)
+     - Global route of run 012 and its hotspot

@@ -41,7 +41,8 @@ Figures name the run that made them; runs are recorded in `runs/`.
 | Grid share of M6 and M7 tracks | at most 30% | M6 26.2% (1,330 of 5,071 tracks), M7 26.6% (966 of 3,625) | floorplan check, run 012 |
 | SLVT share | at most 32% | 0.8% of 122,209 placed cells | floorplan check, run 012 |
 | Scan shift through all 16 chains | every chain shifts | pass on the clock-tree netlist of run 012 | `make scan-sim` |
-| Routing, IR drop, DRC, LVS, GDS layers | per specification | not reached yet: global routing of run 012 is the next step | runs 006 and 012 |
+| Global route overflow | none before detailed routing | 956 edges, 775 of them around the tag array of bank 1 (setup -163.5 ps, hold -100.3 ps on global-route parasitics) | run 013 |
+| Detailed routing, IR drop, DRC, LVS, GDS layers | per specification | not reached: detailed routing waits for a global route without overflow | run 013 |
 
 Open items are listed in `signoff/pending`. The read workload misses its
 target because the bench's members return ready responses in random order,
@@ -50,9 +51,11 @@ each read-return buffer only drains at its egress rate. Three structures were
 tried (`signoff/pending` gives their figures).
 Timing closes at placement and nearly after the clock tree, but hold repair
 at the fast corner puts delay cells on the member response inputs and costs
-up to 90 ps of setup at SS. The back end has not yet reached a routed layout,
-so there is no GDS, no extracted timing and no sign-off run of the layout
-checks, IR drop, DRC or LVS. The netlist is still about twice the planned
+up to 90 ps of setup at SS. Global routing leaves 956 overflowed edges, nearly all
+where the open stretch of the read-return buffer column meets the tag array
+of bank 1, so detailed routing has not been run (run 013). There is no GDS,
+no extracted timing and no sign-off run of the layout checks, IR drop, DRC
+or LVS yet. The netlist is still about twice the planned
 size.
 
 Every own check was seen to fail on its bad input with `make check-cases`:
