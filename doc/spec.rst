@@ -683,6 +683,13 @@ logic. The stacks fit the height with room to spare. Four buffer macros with
 halos take 203 um and four banks (28.0 plus 21.6 um each, with halos)
 take 230 um of the 273 um.
 
+The macros of every column are stacked in two groups at the north and south
+edges, two buffer macros or two banks each, so that the middle of the core
+is open on M1 to M4 across all five columns. The west-east wires of both
+ports pass there. With the banks spread evenly instead, two of them stood in
+the open stretch of the buffer column, and global routing overflowed over a
+tag array (run 013: 956 overflowed edges, run 014 with the stacked banks: 14).
+
 CXL pins of port 0 are on the north half of the west edge and port 1 on the
 south half, each grouped by channel. Member pins are on the east edge in
 member order. AHB, scan, clock and reset pins are on the south edge under

@@ -82,7 +82,11 @@ foreach read $read_buffers write $write_buffers y $pair_rows {
 }
 
 # Tracker: banks 0 to 3 in the west half, 4 to 7 in the east half, north to south,
-# each with its tag array above its payload array, spread evenly over the height.
+# each with its tag array above its payload array. The banks stack in two
+# groups, at the north and south edges like the buffer pairs, so that the
+# middle of every macro column stays open for the west-east wires. Spread
+# evenly, the banks stood in the open stretch of the read-return buffer column,
+# and global routing overflowed over bank 1's tag array (run 013).
 set tags [macros_of fakeregfile_64x64]
 set payloads [macros_of fakeram7_128x64]
 if {[llength $tags] != [llength $payloads] || [llength $tags] % 2} {
@@ -90,12 +94,17 @@ if {[llength $tags] != [llength $payloads] || [llength $tags] % 2} {
 }
 set per_side [expr {[llength $tags] / 2}]
 set bank_height [expr {$tag_height + 2 * $halo + $payload_height}]
-set gap [expr {$per_side > 1 ? ($core_height - $per_side * $bank_height) / ($per_side - 1) : 0}]
+set bank_pitch [expr {$bank_height + 2 * $halo}]
+set north_rows [expr {($per_side + 1) / 2}]
 set bank 0
 foreach tag $tags payload $payloads {
   set side [expr {$bank / $per_side}]
   set row [expr {$bank % $per_side}]
-  set top [expr {$core_top - $row * ($bank_height + $gap)}]
+  if {$row < $north_rows} {
+    set top [expr {$core_top - $row * $bank_pitch}]
+  } else {
+    set top [expr {$core_y + ($per_side - $row) * $bank_pitch - 2 * $halo}]
+  }
   if {$side == 0} {
     set x [expr {$core_x + $tracker_column}]
     place_at $tag $x [expr {$top - $tag_height}] MY

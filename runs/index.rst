@@ -150,3 +150,13 @@ its record.
      - \-
      - 14,207 (synthesis)
      - Global route of run 012 and its hotspot
+   * - 014
+     - this record's
+     - global route (five extra iterations, no repair)
+     - -128.8 (-45.3 at the clock tree)
+     - -25.4
+     - -67.6
+     - 14
+     - \-
+     - 14,207 (synthesis)
+     - Tracker banks stacked at the edges

@@ -7,10 +7,10 @@ banked tracker, and issues them to four DDR5 channel controllers. It is one
 flat block on ASAP7 with M8 and M9 removed, at 900 MHz, with 24 SRAM macros.
 The design is not signed off.
 
-![Layout of run 012 after the clock tree and hold repair: macros red, standard cells blue](doc/layout_placed.png)
+![Layout of run 014 after the clock tree and hold repair: macros red, standard cells blue](doc/layout_placed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the clock tree
-database of run 012 (commit 20d9fd5).
+database of run 014.
 
 ## Status
 
@@ -24,10 +24,10 @@ Figures name the run that made them; runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, placed | WNS no worse than -55 ps at placement | WNS -14.5 ps, TNS -0.01 ns after repair_timing (one endpoint) | run 012 placement |
-| core_clk after the clock tree | met at sign-off | WNS -11.7 ps (four endpoints) after setup repair, -89.5 ps (TNS -0.62 ns) after 7,958 hold cells, estimated wires | run 012 clock tree |
-| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 41.4 to 72.2 ps | run 012, `cts/macro_offsets.txt` |
-| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 20.2 ps at SS, estimated wires | run 012 clock tree stage |
+| core_clk at SS, 0.63 V, 100 C, placed | WNS no worse than -55 ps at placement | WNS -16.2 ps, TNS -0.02 ns after repair_timing (one endpoint) | run 014 placement |
+| core_clk after the clock tree | met at sign-off | WNS -4.2 ps (one endpoint) after setup repair, -45.3 ps (TNS -0.17 ns) after 6,594 hold cells, estimated wires | run 014 clock tree |
+| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 33.9 to 55.9 ps (missed by 1.1 ps on bank 4's payload array; 41.4 to 72.2 in run 012) | run 014, `make backend-clock-check` |
+| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 19.7 ps at SS, estimated wires | run 014 clock tree stage |
 | Issue latency without contention | at most 7 cycles | 6 | bench `+test=latency` |
 | M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | bench `+test=accepts` |
 | DRS lines per 1,000 cycles | at least 998 | 735 (missed) | bench `+test=workload` |
@@ -41,8 +41,8 @@ Figures name the run that made them; runs are recorded in `runs/`.
 | Grid share of M6 and M7 tracks | at most 30% | M6 26.2% (1,330 of 5,071 tracks), M7 26.6% (966 of 3,625) | floorplan check, run 012 |
 | SLVT share | at most 32% | 0.8% of 122,209 placed cells | floorplan check, run 012 |
 | Scan shift through all 16 chains | every chain shifts | pass on the clock-tree netlist of run 012 | `make scan-sim` |
-| Global route overflow | none before detailed routing | 956 edges, 775 of them around the tag array of bank 1 (setup -163.5 ps, hold -100.3 ps on global-route parasitics) | run 013 |
-| Detailed routing, IR drop, DRC, LVS, GDS layers | per specification | not reached: detailed routing waits for a global route without overflow | run 013 |
+| Global route overflow | none before detailed routing | 14 edges after the banks were stacked at the column ends (956 in run 013); setup -128.8 ps, hold -67.6 ps on global-route parasitics before repair | run 014 |
+| Detailed routing, IR drop, DRC, LVS, GDS layers | per specification | not reached: detailed routing waits for a global route without overflow and repaired timing | run 014 |
 
 Open items are listed in `signoff/pending`. The read workload misses its
 target because the bench's members return ready responses in random order,
@@ -51,9 +51,10 @@ each read-return buffer only drains at its egress rate. Three structures were
 tried (`signoff/pending` gives their figures).
 Timing closes at placement and nearly after the clock tree, but hold repair
 at the fast corner puts delay cells on the member response inputs and costs
-up to 90 ps of setup at SS. Global routing leaves 956 overflowed edges, nearly all
-where the open stretch of the read-return buffer column meets the tag array
-of bank 1, so detailed routing has not been run (run 013). There is no GDS,
+up to 45 ps of setup at SS (run 014). Global routing left 956 overflowed edges, nearly all
+where the open stretch of the read-return buffer column met the tag array of
+bank 1 (run 013). With the tracker banks stacked at the column ends like the
+buffer pairs, 14 remain (run 014), but detailed routing has not been run yet. There is no GDS,
 no extracted timing and no sign-off run of the layout checks, IR drop, DRC
 or LVS yet. The netlist is still about twice the planned
 size.
