@@ -151,7 +151,7 @@ its record.
      - 14,207 (synthesis)
      - Global route of run 012 and its hotspot
    * - 014
-     - this record's
+     - 5fe7a27
      - global route (five extra iterations, no repair)
      - -128.8 (-45.3 at the clock tree)
      - -25.4
