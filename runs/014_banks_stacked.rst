@@ -2,8 +2,8 @@ Tracker banks stacked at the edges
 ==================================
 
 Run: ``make flow-place`` and ``make backend-cts`` at 8 threads with the
-floorplan of this record's commit, then the five-iteration global route of
-run 013 in a session of its own. RTL as in run 012.
+floorplan of commit 5fe7a27, the five-iteration global route of run 013 in a
+session of its own, and then the global route stage. RTL as in run 012.
 
 Run 013 found the global-route overflow where the open stretch of the
 read-return buffer column (y = 99.7 to 229 um) meets the tag array of bank 1.
@@ -68,6 +68,24 @@ after it moved that pair's earliest register by about 1 ps. The next clock
 tree run should keep the lower end of the window a few picoseconds above
 35 ps.
 
-Not run: the global route stage's own repair, detailed routing, GDS and the
-sign-off run. Global-route parasitics show -128.8 ps setup and -67.6 ps hold
-before that repair.
+The global route stage itself (``flow/global_route.tcl`` at 8 threads, run
+by hand with the settings of ``make backend-global-route``, 2,592 s) then
+routed with its 50 iterations and repaired on global-route parasitics::
+
+   Total          9214532       3331969           36.16%             0 /  0 /  0
+   worst slack max -126.5   worst slack min -68.6   (before repair)
+   [INFO RSZ-0038] Inserted 669 buffers in 291 nets.      (slew)
+   final | ... |  -43.696 | ... | 11 | tracker.bank_slice\[4\].tracker_b...   (setup)
+   [INFO RSZ-0032] Inserted 971 hold buffers.
+   worst slack max -46.6   worst slack min -2.1   tns max -285.1
+   Total          9214532       3331969           36.16%             0 /  0 /  0   (incremental)
+
+The worst setup paths end at bank 4's tag read address (``raddr_in[5]``
+-46.6 ps), the T0 cycle across the tracker channel, and at
+``member0.read_ready_reg`` (-23.9 ps) behind the member ready pin. The worst
+hold path is ``member3.response_id[7]_reg/D`` at -1.5 ps. The antenna check
+reports nothing, as ASAP7 has no antenna rules.
+
+Not run: detailed routing from this global route, fill, GDS, SPEF and the
+sign-off run. The session ended before a detailed route of this size could
+finish.

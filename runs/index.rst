@@ -160,3 +160,13 @@ its record.
      - \-
      - 14,207 (synthesis)
      - Tracker banks stacked at the edges
+   * - 014 (stage)
+     - 5fe7a27
+     - global route stage with repair
+     - -46.6
+     - -0.29
+     - -2.1
+     - 0
+     - \-
+     - 14,207 (synthesis)
+     - Tracker banks stacked at the edges

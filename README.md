@@ -41,8 +41,8 @@ Figures name the run that made them; runs are recorded in `runs/`.
 | Grid share of M6 and M7 tracks | at most 30% | M6 26.2% (1,330 of 5,071 tracks), M7 26.6% (966 of 3,625) | floorplan check, run 012 |
 | SLVT share | at most 32% | 0.8% of 122,209 placed cells | floorplan check, run 012 |
 | Scan shift through all 16 chains | every chain shifts | pass on the clock-tree netlist of run 012 | `make scan-sim` |
-| Global route overflow | none before detailed routing | 14 edges after the banks were stacked at the column ends (956 in run 013); setup -128.8 ps, hold -67.6 ps on global-route parasitics before repair | run 014 |
-| Detailed routing, IR drop, DRC, LVS, GDS layers | per specification | not reached: detailed routing waits for a global route without overflow and repaired timing | run 014 |
+| Global route | no overflow, timing nearly met before detailed routing | no overflow after 50 iterations (956 edges in run 013, before the banks were stacked); setup -46.6 ps (TNS -0.29 ns), hold -2.1 ps after repair on global-route parasitics | run 014 global route stage |
+| Detailed routing, IR drop, DRC, LVS, GDS layers | per specification | not reached: detailed routing of run 014's global route has not been run | run 014 |
 
 Open items are listed in `signoff/pending`. The read workload misses its
 target because the bench's members return ready responses in random order,
@@ -54,7 +54,8 @@ at the fast corner puts delay cells on the member response inputs and costs
 up to 45 ps of setup at SS (run 014). Global routing left 956 overflowed edges, nearly all
 where the open stretch of the read-return buffer column met the tag array of
 bank 1 (run 013). With the tracker banks stacked at the column ends like the
-buffer pairs, 14 remain (run 014), but detailed routing has not been run yet. There is no GDS,
+buffer pairs, global routing ends with no overflow and -46.6 ps of setup after
+repair (run 014), but detailed routing has not been run yet. There is no GDS,
 no extracted timing and no sign-off run of the layout checks, IR drop, DRC
 or LVS yet. The netlist is still about twice the planned
 size.
