@@ -25,25 +25,45 @@ module foggia_brg_tb;
 
   // CXL ports
   logic         req_valid [2];
+  logic         req_valid_pin [2];
   logic [3:0]   req_opcode [2];
+  logic [3:0]   req_opcode_pin [2];
   logic [2:0]   req_snp_type [2];
+  logic [2:0]   req_snp_type_pin [2];
   logic [1:0]   req_meta_field [2];
+  logic [1:0]   req_meta_field_pin [2];
   logic [1:0]   req_meta_value [2];
+  logic [1:0]   req_meta_value_pin [2];
   logic [15:0]  req_tag [2];
+  logic [15:0]  req_tag_pin [2];
   logic [51:6]  req_addr [2];
+  logic [51:6]  req_addr_pin [2];
   logic [3:0]   req_ld_id [2];
+  logic [3:0]   req_ld_id_pin [2];
   logic [1:0]   req_tc [2];
+  logic [1:0]   req_tc_pin [2];
   logic         rwd_valid [2];
+  logic         rwd_valid_pin [2];
   logic [3:0]   rwd_opcode [2];
+  logic [3:0]   rwd_opcode_pin [2];
   logic [2:0]   rwd_snp_type [2];
+  logic [2:0]   rwd_snp_type_pin [2];
   logic [1:0]   rwd_meta_field [2];
+  logic [1:0]   rwd_meta_field_pin [2];
   logic [1:0]   rwd_meta_value [2];
+  logic [1:0]   rwd_meta_value_pin [2];
   logic [15:0]  rwd_tag [2];
+  logic [15:0]  rwd_tag_pin [2];
   logic [51:6]  rwd_addr [2];
+  logic [51:6]  rwd_addr_pin [2];
   logic [3:0]   rwd_ld_id [2];
+  logic [3:0]   rwd_ld_id_pin [2];
   logic [1:0]   rwd_tc [2];
+  logic [1:0]   rwd_tc_pin [2];
   logic         rwd_poison [2];
+  logic         rwd_poison_pin [2];
   logic [255:0] rwd_data [2];
+  logic [255:0] rwd_data_pin [2];
   logic         req_crd [2];
   logic         rwd_crd [2];
   logic         ndr_valid [2];
@@ -61,7 +81,9 @@ module foggia_brg_tb;
   logic         drs_poison [2];
   logic [255:0] drs_data [2];
   logic         ndr_crd_in [2];
+  logic         ndr_crd_in_pin [2];
   logic         drs_crd_in [2];
+  logic         drs_crd_in_pin [2];
 
   // member interfaces
   logic         mreq_valid [4];
@@ -74,12 +96,18 @@ module foggia_brg_tb;
   logic         mreq_poison [4];
   logic         mreq_last [4];
   logic         mrsp_valid [4];
+  logic         mrsp_valid_pin [4];
   logic         mrsp_ready [4];
   logic [9:0]   mrsp_id [4];
+  logic [9:0]   mrsp_id_pin [4];
   logic         mrsp_write [4];
+  logic         mrsp_write_pin [4];
   logic [255:0] mrsp_data [4];
+  logic [255:0] mrsp_data_pin [4];
   logic         mrsp_error [4];
+  logic         mrsp_error_pin [4];
   logic         mrsp_last [4];
+  logic         mrsp_last_pin [4];
 
   // register bus
   logic         ahb_hsel;
@@ -107,26 +135,26 @@ module foggia_brg_tb;
     .test_mode(test_mode),
     .scan_in(scan_in),
     .scan_out(scan_out),
-    .cxl0_m2s_req_valid(req_valid[0]),
-    .cxl0_m2s_req_opcode(req_opcode[0]),
-    .cxl0_m2s_req_snp_type(req_snp_type[0]),
-    .cxl0_m2s_req_meta_field(req_meta_field[0]),
-    .cxl0_m2s_req_meta_value(req_meta_value[0]),
-    .cxl0_m2s_req_tag(req_tag[0]),
-    .cxl0_m2s_req_addr(req_addr[0]),
-    .cxl0_m2s_req_ld_id(req_ld_id[0]),
-    .cxl0_m2s_req_tc(req_tc[0]),
-    .cxl0_m2s_rwd_valid(rwd_valid[0]),
-    .cxl0_m2s_rwd_opcode(rwd_opcode[0]),
-    .cxl0_m2s_rwd_snp_type(rwd_snp_type[0]),
-    .cxl0_m2s_rwd_meta_field(rwd_meta_field[0]),
-    .cxl0_m2s_rwd_meta_value(rwd_meta_value[0]),
-    .cxl0_m2s_rwd_tag(rwd_tag[0]),
-    .cxl0_m2s_rwd_addr(rwd_addr[0]),
-    .cxl0_m2s_rwd_ld_id(rwd_ld_id[0]),
-    .cxl0_m2s_rwd_tc(rwd_tc[0]),
-    .cxl0_m2s_rwd_poison(rwd_poison[0]),
-    .cxl0_m2s_rwd_data(rwd_data[0]),
+    .cxl0_m2s_req_valid(req_valid_pin[0]),
+    .cxl0_m2s_req_opcode(req_opcode_pin[0]),
+    .cxl0_m2s_req_snp_type(req_snp_type_pin[0]),
+    .cxl0_m2s_req_meta_field(req_meta_field_pin[0]),
+    .cxl0_m2s_req_meta_value(req_meta_value_pin[0]),
+    .cxl0_m2s_req_tag(req_tag_pin[0]),
+    .cxl0_m2s_req_addr(req_addr_pin[0]),
+    .cxl0_m2s_req_ld_id(req_ld_id_pin[0]),
+    .cxl0_m2s_req_tc(req_tc_pin[0]),
+    .cxl0_m2s_rwd_valid(rwd_valid_pin[0]),
+    .cxl0_m2s_rwd_opcode(rwd_opcode_pin[0]),
+    .cxl0_m2s_rwd_snp_type(rwd_snp_type_pin[0]),
+    .cxl0_m2s_rwd_meta_field(rwd_meta_field_pin[0]),
+    .cxl0_m2s_rwd_meta_value(rwd_meta_value_pin[0]),
+    .cxl0_m2s_rwd_tag(rwd_tag_pin[0]),
+    .cxl0_m2s_rwd_addr(rwd_addr_pin[0]),
+    .cxl0_m2s_rwd_ld_id(rwd_ld_id_pin[0]),
+    .cxl0_m2s_rwd_tc(rwd_tc_pin[0]),
+    .cxl0_m2s_rwd_poison(rwd_poison_pin[0]),
+    .cxl0_m2s_rwd_data(rwd_data_pin[0]),
     .cxl0_m2s_req_crd_rtn(req_crd[0]),
     .cxl0_m2s_rwd_crd_rtn(rwd_crd[0]),
     .cxl0_s2m_ndr_valid(ndr_valid[0]),
@@ -143,28 +171,28 @@ module foggia_brg_tb;
     .cxl0_s2m_drs_ld_id(drs_ld_id[0]),
     .cxl0_s2m_drs_poison(drs_poison[0]),
     .cxl0_s2m_drs_data(drs_data[0]),
-    .cxl0_s2m_ndr_crd_rtn(ndr_crd_in[0]),
-    .cxl0_s2m_drs_crd_rtn(drs_crd_in[0]),
-    .cxl1_m2s_req_valid(req_valid[1]),
-    .cxl1_m2s_req_opcode(req_opcode[1]),
-    .cxl1_m2s_req_snp_type(req_snp_type[1]),
-    .cxl1_m2s_req_meta_field(req_meta_field[1]),
-    .cxl1_m2s_req_meta_value(req_meta_value[1]),
-    .cxl1_m2s_req_tag(req_tag[1]),
-    .cxl1_m2s_req_addr(req_addr[1]),
-    .cxl1_m2s_req_ld_id(req_ld_id[1]),
-    .cxl1_m2s_req_tc(req_tc[1]),
-    .cxl1_m2s_rwd_valid(rwd_valid[1]),
-    .cxl1_m2s_rwd_opcode(rwd_opcode[1]),
-    .cxl1_m2s_rwd_snp_type(rwd_snp_type[1]),
-    .cxl1_m2s_rwd_meta_field(rwd_meta_field[1]),
-    .cxl1_m2s_rwd_meta_value(rwd_meta_value[1]),
-    .cxl1_m2s_rwd_tag(rwd_tag[1]),
-    .cxl1_m2s_rwd_addr(rwd_addr[1]),
-    .cxl1_m2s_rwd_ld_id(rwd_ld_id[1]),
-    .cxl1_m2s_rwd_tc(rwd_tc[1]),
-    .cxl1_m2s_rwd_poison(rwd_poison[1]),
-    .cxl1_m2s_rwd_data(rwd_data[1]),
+    .cxl0_s2m_ndr_crd_rtn(ndr_crd_in_pin[0]),
+    .cxl0_s2m_drs_crd_rtn(drs_crd_in_pin[0]),
+    .cxl1_m2s_req_valid(req_valid_pin[1]),
+    .cxl1_m2s_req_opcode(req_opcode_pin[1]),
+    .cxl1_m2s_req_snp_type(req_snp_type_pin[1]),
+    .cxl1_m2s_req_meta_field(req_meta_field_pin[1]),
+    .cxl1_m2s_req_meta_value(req_meta_value_pin[1]),
+    .cxl1_m2s_req_tag(req_tag_pin[1]),
+    .cxl1_m2s_req_addr(req_addr_pin[1]),
+    .cxl1_m2s_req_ld_id(req_ld_id_pin[1]),
+    .cxl1_m2s_req_tc(req_tc_pin[1]),
+    .cxl1_m2s_rwd_valid(rwd_valid_pin[1]),
+    .cxl1_m2s_rwd_opcode(rwd_opcode_pin[1]),
+    .cxl1_m2s_rwd_snp_type(rwd_snp_type_pin[1]),
+    .cxl1_m2s_rwd_meta_field(rwd_meta_field_pin[1]),
+    .cxl1_m2s_rwd_meta_value(rwd_meta_value_pin[1]),
+    .cxl1_m2s_rwd_tag(rwd_tag_pin[1]),
+    .cxl1_m2s_rwd_addr(rwd_addr_pin[1]),
+    .cxl1_m2s_rwd_ld_id(rwd_ld_id_pin[1]),
+    .cxl1_m2s_rwd_tc(rwd_tc_pin[1]),
+    .cxl1_m2s_rwd_poison(rwd_poison_pin[1]),
+    .cxl1_m2s_rwd_data(rwd_data_pin[1]),
     .cxl1_m2s_req_crd_rtn(req_crd[1]),
     .cxl1_m2s_rwd_crd_rtn(rwd_crd[1]),
     .cxl1_s2m_ndr_valid(ndr_valid[1]),
@@ -181,8 +209,8 @@ module foggia_brg_tb;
     .cxl1_s2m_drs_ld_id(drs_ld_id[1]),
     .cxl1_s2m_drs_poison(drs_poison[1]),
     .cxl1_s2m_drs_data(drs_data[1]),
-    .cxl1_s2m_ndr_crd_rtn(ndr_crd_in[1]),
-    .cxl1_s2m_drs_crd_rtn(drs_crd_in[1]),
+    .cxl1_s2m_ndr_crd_rtn(ndr_crd_in_pin[1]),
+    .cxl1_s2m_drs_crd_rtn(drs_crd_in_pin[1]),
     .mem0_req_valid(mreq_valid[0]),
     .mem0_req_ready(mreq_ready_pin[0]),
     .mem0_req_write(mreq_write[0]),
@@ -191,13 +219,13 @@ module foggia_brg_tb;
     .mem0_req_data(mreq_data[0]),
     .mem0_req_poison(mreq_poison[0]),
     .mem0_req_last(mreq_last[0]),
-    .mem0_rsp_valid(mrsp_valid[0]),
+    .mem0_rsp_valid(mrsp_valid_pin[0]),
     .mem0_rsp_ready(mrsp_ready[0]),
-    .mem0_rsp_id(mrsp_id[0]),
-    .mem0_rsp_write(mrsp_write[0]),
-    .mem0_rsp_data(mrsp_data[0]),
-    .mem0_rsp_error(mrsp_error[0]),
-    .mem0_rsp_last(mrsp_last[0]),
+    .mem0_rsp_id(mrsp_id_pin[0]),
+    .mem0_rsp_write(mrsp_write_pin[0]),
+    .mem0_rsp_data(mrsp_data_pin[0]),
+    .mem0_rsp_error(mrsp_error_pin[0]),
+    .mem0_rsp_last(mrsp_last_pin[0]),
     .mem1_req_valid(mreq_valid[1]),
     .mem1_req_ready(mreq_ready_pin[1]),
     .mem1_req_write(mreq_write[1]),
@@ -206,13 +234,13 @@ module foggia_brg_tb;
     .mem1_req_data(mreq_data[1]),
     .mem1_req_poison(mreq_poison[1]),
     .mem1_req_last(mreq_last[1]),
-    .mem1_rsp_valid(mrsp_valid[1]),
+    .mem1_rsp_valid(mrsp_valid_pin[1]),
     .mem1_rsp_ready(mrsp_ready[1]),
-    .mem1_rsp_id(mrsp_id[1]),
-    .mem1_rsp_write(mrsp_write[1]),
-    .mem1_rsp_data(mrsp_data[1]),
-    .mem1_rsp_error(mrsp_error[1]),
-    .mem1_rsp_last(mrsp_last[1]),
+    .mem1_rsp_id(mrsp_id_pin[1]),
+    .mem1_rsp_write(mrsp_write_pin[1]),
+    .mem1_rsp_data(mrsp_data_pin[1]),
+    .mem1_rsp_error(mrsp_error_pin[1]),
+    .mem1_rsp_last(mrsp_last_pin[1]),
     .mem2_req_valid(mreq_valid[2]),
     .mem2_req_ready(mreq_ready_pin[2]),
     .mem2_req_write(mreq_write[2]),
@@ -221,13 +249,13 @@ module foggia_brg_tb;
     .mem2_req_data(mreq_data[2]),
     .mem2_req_poison(mreq_poison[2]),
     .mem2_req_last(mreq_last[2]),
-    .mem2_rsp_valid(mrsp_valid[2]),
+    .mem2_rsp_valid(mrsp_valid_pin[2]),
     .mem2_rsp_ready(mrsp_ready[2]),
-    .mem2_rsp_id(mrsp_id[2]),
-    .mem2_rsp_write(mrsp_write[2]),
-    .mem2_rsp_data(mrsp_data[2]),
-    .mem2_rsp_error(mrsp_error[2]),
-    .mem2_rsp_last(mrsp_last[2]),
+    .mem2_rsp_id(mrsp_id_pin[2]),
+    .mem2_rsp_write(mrsp_write_pin[2]),
+    .mem2_rsp_data(mrsp_data_pin[2]),
+    .mem2_rsp_error(mrsp_error_pin[2]),
+    .mem2_rsp_last(mrsp_last_pin[2]),
     .mem3_req_valid(mreq_valid[3]),
     .mem3_req_ready(mreq_ready_pin[3]),
     .mem3_req_write(mreq_write[3]),
@@ -236,13 +264,13 @@ module foggia_brg_tb;
     .mem3_req_data(mreq_data[3]),
     .mem3_req_poison(mreq_poison[3]),
     .mem3_req_last(mreq_last[3]),
-    .mem3_rsp_valid(mrsp_valid[3]),
+    .mem3_rsp_valid(mrsp_valid_pin[3]),
     .mem3_rsp_ready(mrsp_ready[3]),
-    .mem3_rsp_id(mrsp_id[3]),
-    .mem3_rsp_write(mrsp_write[3]),
-    .mem3_rsp_data(mrsp_data[3]),
-    .mem3_rsp_error(mrsp_error[3]),
-    .mem3_rsp_last(mrsp_last[3]),
+    .mem3_rsp_id(mrsp_id_pin[3]),
+    .mem3_rsp_write(mrsp_write_pin[3]),
+    .mem3_rsp_data(mrsp_data_pin[3]),
+    .mem3_rsp_error(mrsp_error_pin[3]),
+    .mem3_rsp_last(mrsp_last_pin[3]),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -3201,11 +3229,41 @@ module foggia_brg_tb;
       for (int member = 0; member < 4; member++) Bench::drive_member(member);
     end
 
-    // The ready pins feed logic in the same cycle. Verilator does not order that
-    // logic after a write made inside a class function, so the pins are copied here
-    // in the module's own process, once the drives above have landed.
+    // This simulator does not order combinational logic after a write made inside
+    // a class function, so every input pin that the class functions drive is copied
+    // here in the module's own process, once the drives above have landed. In a
+    // gate-level run the logic behind a port was otherwise left stale until the
+    // next clock edge.
     #0.001;
     mreq_ready_pin = mreq_ready;
+    req_valid_pin = req_valid;
+    req_opcode_pin = req_opcode;
+    req_snp_type_pin = req_snp_type;
+    req_meta_field_pin = req_meta_field;
+    req_meta_value_pin = req_meta_value;
+    req_tag_pin = req_tag;
+    req_addr_pin = req_addr;
+    req_ld_id_pin = req_ld_id;
+    req_tc_pin = req_tc;
+    rwd_valid_pin = rwd_valid;
+    rwd_opcode_pin = rwd_opcode;
+    rwd_snp_type_pin = rwd_snp_type;
+    rwd_meta_field_pin = rwd_meta_field;
+    rwd_meta_value_pin = rwd_meta_value;
+    rwd_tag_pin = rwd_tag;
+    rwd_addr_pin = rwd_addr;
+    rwd_ld_id_pin = rwd_ld_id;
+    rwd_tc_pin = rwd_tc;
+    rwd_poison_pin = rwd_poison;
+    rwd_data_pin = rwd_data;
+    ndr_crd_in_pin = ndr_crd_in;
+    drs_crd_in_pin = drs_crd_in;
+    mrsp_valid_pin = mrsp_valid;
+    mrsp_id_pin = mrsp_id;
+    mrsp_write_pin = mrsp_write;
+    mrsp_data_pin = mrsp_data;
+    mrsp_error_pin = mrsp_error;
+    mrsp_last_pin = mrsp_last;
   end
 
   always @(posedge fabric_clk) begin
