@@ -21,13 +21,14 @@ define backend_stage
 	if [ $$status -ne 0 ]; then tail -20 $(BACKEND_DIR)/$(1)$(2).log; exit $$status; fi
 endef
 
-.PHONY: backend-layout-check power-sources backend backend-scan backend-cts backend-clock-check backend-global-route backend-route backend-finish backend-gds-check
+.PHONY: backend-final-clock-check backend-layout-check power-sources backend backend-scan backend-cts backend-clock-check backend-global-route backend-route backend-eco backend-finish backend-gds-check
 
-backend: backend-finish backend-clock-check backend-gds-check backend-layout-check
+backend: backend-finish backend-clock-check backend-final-clock-check backend-gds-check backend-layout-check
 backend-scan: $(BACKEND_DIR)/scan_chains.odb
 backend-cts: $(BACKEND_DIR)/cts.odb
 backend-global-route: $(BACKEND_DIR)/global_route.odb
 backend-route: $(BACKEND_DIR)/route.odb
+backend-eco: $(BACKEND_DIR)/eco.odb
 backend-finish: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final_slow.spef $(BACKEND_DIR)/final_fast.spef $(BACKEND_DIR)/final.gds
 
 # placed database
@@ -56,6 +57,13 @@ backend-clock-check: $(BACKEND_DIR)/cts.odb
 	  > $(BACKEND_DIR)/check_clock_tree.log 2>&1 || { tail -30 $(BACKEND_DIR)/check_clock_tree.log; exit 1; }
 	tail -1 $(BACKEND_DIR)/check_clock_tree.log
 
+# the same check on the final layout with its extracted parasitics
+backend-final-clock-check: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final_slow.spef $(BACKEND_DIR)/final_fast.spef
+	$(BACKEND_SETTINGS) CHECK_DB=$(BACKEND_DIR)/final.odb CHECK_SPEF_SLOW=$(BACKEND_DIR)/final_slow.spef \
+	  CHECK_SPEF_FAST=$(BACKEND_DIR)/final_fast.spef openroad -no_init -exit scripts/check_clock_tree.tcl \
+	  > $(BACKEND_DIR)/check_clock_tree_final.log 2>&1 || { tail -30 $(BACKEND_DIR)/check_clock_tree_final.log; exit 1; }
+	tail -1 $(BACKEND_DIR)/check_clock_tree_final.log
+
 # global route and repair
 $(BACKEND_DIR)/global_route.hash: FORCE $(BACKEND_DIR)/cts.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/cts.odb flow/global_route.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
@@ -70,9 +78,16 @@ $(BACKEND_DIR)/route.hash: FORCE $(BACKEND_DIR)/global_route.odb
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.hash
 	$(call backend_stage,route)
 
+# timing ECO on extracted parasitics, routed again where it changed
+$(BACKEND_DIR)/eco.hash: FORCE $(BACKEND_DIR)/route.odb
+	@$(STAMP) $@ $(BACKEND_DIR)/route.odb flow/eco.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+
+$(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.hash
+	$(call backend_stage,eco)
+
 # hand-off views: layout, netlist and abstract, then parasitics one corner a run
-$(BACKEND_DIR)/finish.hash: FORCE $(BACKEND_DIR)/route.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/route.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+$(BACKEND_DIR)/finish.hash: FORCE $(BACKEND_DIR)/eco.odb
+	@$(STAMP) $@ $(BACKEND_DIR)/eco.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/finish.hash
 	$(call backend_stage,finish,,FINISH_VIEW=layout)
@@ -98,8 +113,8 @@ backend-gds-check: $(BACKEND_DIR)/final.gds
 
 # Floorplan targets again on the routed database: utilization, SLVT share, grid
 # share on M6 and M7, halos, pin sides and scan.
-backend-layout-check: $(BACKEND_DIR)/route.odb
-	$(BACKEND_SETTINGS) STAGE_DB=$(BACKEND_DIR)/route.odb CHECK_LEGAL_CELLS=1 openroad -no_init -exit \
+backend-layout-check: $(BACKEND_DIR)/final.def
+	$(BACKEND_SETTINGS) STAGE_DB=$(BACKEND_DIR)/final.odb CHECK_LEGAL_CELLS=1 openroad -no_init -exit \
 	  scripts/check_floorplan.tcl > $(BACKEND_DIR)/check_layout.log 2>&1 || { tail -30 $(BACKEND_DIR)/check_layout.log; exit 1; }
 	tail -4 $(BACKEND_DIR)/check_layout.log
 

@@ -1,7 +1,7 @@
 # Hand-off views from the routed database
 source $::env(FLOW_SCRIPTS)/common.tcl
 set ::clock_tree_built 1
-read_stage $::env(STAGE_DIR)/route.odb
+read_stage $::env(STAGE_DIR)/eco.odb
 set view $::env(FINISH_VIEW)
 set out $::env(STAGE_DIR)
 
@@ -12,15 +12,14 @@ if {$view in {slow fast}} {
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $out/final_$view.spef
   read_spef -corner $view $out/final_$view.spef
-  set ::clock_tree_built 1
-  constrain_design
   set_propagated_clock [all_clocks]
   report_checks -path_delay max -scenes $view -format end -group_path_count 5 -digits 1 > $out/final_setup_$view.txt
   report_checks -path_delay min -scenes $view -format end -group_path_count 5 -digits 1 > $out/final_hold_$view.txt
   exit
 }
 
-# layout, netlist and abstract
+# database, layout, netlist and abstract
+write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 write_abstract_lef -bloat_occupied_layers $out/final.lef

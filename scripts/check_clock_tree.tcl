@@ -23,27 +23,21 @@ if {[file extension $design] eq ".def"} {
 set ::clock_tree_built 1
 constrain_design
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF_SLOW)]} {
+  foreach corner {slow fast} {
+    set spef $::env(CHECK_SPEF_[string toupper $corner])
+    if {![file exists $spef]} {
+      error "check_clock_tree: $spef does not exist"
+    }
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
-# Earliest or latest rise arrival at a pin in one corner, in ps. The corner is
-# read from the path tag because both corners are loaded.
-proc rise_arrival {pin corner side} {
-  set vertex [lindex [$pin vertices] 0]
-  set found ""
-  set paths [$vertex path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) } [$path tag] -> name] || $name ne $corner} continue
-    set time [expr {[$path arrival] * 1e12}]
-    if {$found eq "" || ($side eq "min" ? $time < $found : $time > $found)} {
-      set found $time
-    }
-  }
-  $paths finish
-  return $found
-}
+source $::env(FLOW_SCRIPTS)/clock_arrival.tcl
 
 # Macro offsets. In each corner the macro's latest clock pin is compared with the
 # earliest register that feeds any of its inputs, both on early arrivals at FF
@@ -62,48 +56,20 @@ set table {}
 foreach master [lsort -unique $masters] {
   foreach macro [get_cells -filter "ref_name == $master"] {
     set name [get_full_name $macro]
-    set clock_pins {}
-    set data_pins {}
-    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
-      if {[get_property $pin is_clock]} {
-        lappend clock_pins $pin
-      } else {
-        lappend data_pins $pin
-      }
-    }
-    set register_pins {}
-    foreach cell [get_fanin -to $data_pins -startpoints_only -only_cells -flat] {
-      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-      lappend register_pins {*}[get_pins -of_objects $cell -filter "is_register_clock"]
-    }
+    lassign [macro_clock_pins $macro] clock_pins register_pins
     if {![llength $clock_pins] || ![llength $register_pins]} {
       lappend faults "$name: no clock pin or no register feeding it"
       continue
     }
     set row [list $name]
     foreach {corner side} {fast min slow max} {
-      set macro_time ""
-      foreach pin $clock_pins {
-        set time [rise_arrival $pin $corner $side]
-        if {$time eq ""} {
-          lappend faults "$name: no $corner clock arrival at [get_full_name $pin]"
-        } elseif {$macro_time eq "" || $time > $macro_time} {
-          set macro_time $time
-        }
-      }
-      set register_time ""
-      foreach pin $register_pins {
-        set time [rise_arrival $pin $corner $side]
-        if {$time ne "" && ($register_time eq "" || $time < $register_time)} {
-          set register_time $time
-        }
-      }
-      if {$macro_time eq "" || $register_time eq ""} {
+      set times [macro_offset $clock_pins $register_pins $corner $side]
+      if {![llength $times]} {
         lappend faults "$name: arrivals missing at $corner"
         lappend row - - -
         continue
       }
-      set offset [expr {$register_time - $macro_time}]
+      lassign $times macro_time register_time offset
       lappend row [format %.1f $macro_time] [format %.1f $register_time] [format %.1f $offset]
       if {$corner eq "fast" && $offset < $least_offset} {
         lappend faults [format "%s: clock %.1f ps ahead of its registers at FF, under %.0f ps" $name $offset $least_offset]

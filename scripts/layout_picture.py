@@ -32,6 +32,8 @@ macros = picture.layer(2, 0)
 cells = picture.layer(3, 0)
 canvas.shapes(outline).insert(top.bbox())
 for instance in top.each_inst():
+    if instance.cell.name.startswith(("FILLER", "TAPCELL", "DECAP")):
+        continue
     box = instance.bbox()
     if box.width() > 5000 and box.height() > 5000:
         canvas.shapes(macros).insert(box)
