@@ -170,3 +170,13 @@ its record.
      - \-
      - 14,207 (synthesis)
      - Tracker banks stacked at the edges
+   * - 015
+     - 1035f49
+     - detailed route and whole sign-off run (no ECO)
+     - -61.8
+     - -5.49
+     - -30.8
+     - 0
+     - 0
+     - 14,207 (synthesis)
+     - Detailed route, extracted timing and the first whole sign-off run

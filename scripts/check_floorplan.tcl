@@ -18,8 +18,10 @@ set used 0.0
 set cells 0
 set slvt 0
 set macros {}
+# Fill and decap cells are left out, so that a filled layout reads as placed.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set box [$inst getBBox]
   set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
   if {[$master isBlock]} {
@@ -181,9 +183,10 @@ if {![regexp {set_routing_layers -signal M2-M7} $route_settings] || ![regexp {se
 
 # Scan: every flop is an SDFH with SE on scan_en. The reset synchronizers'
 # DFFASRHQN flops are the only exception, because no scan flop has an
-# asynchronous reset.
+# asynchronous reset. After routing the enable passes through chains of more
+# than 32 repair buffers.
 proc driven_by_port {net port} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} { return 1 }
     }

@@ -7,10 +7,10 @@ banked tracker, and issues them to four DDR5 channel controllers. It is one
 flat block on ASAP7 with M8 and M9 removed, at 900 MHz, with 24 SRAM macros.
 The design is not signed off.
 
-![Layout of run 014 after the clock tree and hold repair: macros red, standard cells blue](doc/layout_placed.png)
+![Routed layout of run 015 without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the clock tree
-database of run 014.
+The picture is drawn by `scripts/layout_picture.py` from the routed DEF of
+run 015.
 
 ## Status
 
@@ -20,45 +20,53 @@ placement, which at 50% utilization and a 1.4 height-to-width ratio give a
 core of 222.8 um by 311.9 um (die 227.1 um by 316.2 um). The layout still uses
 the 232 um by 324.8 um core on which placement was closed.
 
-Figures name the run that made them; runs are recorded in `runs/`.
+The whole sign-off run has been made once, on the routed database of run 015
+before any ECO (`signoff run` with every check, both modes, SS, TT and FF).
+Its verdict is SIGNOFF FAIL (slack and electrical). Figures name the run that made them; runs are
+recorded in `runs/`, and `signoff/pending` lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, placed | WNS no worse than -55 ps at placement | WNS -16.2 ps, TNS -0.02 ns after repair_timing (one endpoint) | run 014 placement |
-| core_clk after the clock tree | met at sign-off | WNS -4.2 ps (one endpoint) after setup repair, -45.3 ps (TNS -0.17 ns) after 6,594 hold cells, estimated wires | run 014 clock tree |
-| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 33.9 to 55.9 ps (missed by 1.1 ps on bank 4's payload array; 41.4 to 72.2 in run 012) | run 014, `make backend-clock-check` |
+| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -61.8 ps, 288 of 46,700 endpoints (TNS -5.49 ns), worst into read_buffer0's beat-0 array and bank 4's tag read address | run 015 sign-off, routed, no ECO |
+| Hold, both modes | met at sign-off | -30.8 ps at SS (42 endpoints, CXL input to ingress0), -27.6 ps at FF (311 endpoints, member response inputs) | run 015 sign-off |
+| Removal in the shift mode | met | -44.4 ps at core_reset_sync (core_rst_n input) | run 015 sign-off |
+| Output budget, member ready | met | -2.0 ps on mem2_rsp_ready at SS | run 015 sign-off |
+| Slew and capacitance | Liberty and SDC limits | a TIELO cell drives 20 flop and buffer inputs on one net (7.9 ns slew); one pin 23.6 fF against 23.04 | run 015 sign-off |
+| Timing ECO on the routed database | closes the rest | setup -61.8 to -18.9 ps (18 endpoints), hold TNS -212 to -7.6 ps, on its own extraction; its detailed route is still to be completed and signed off | run 015 ECO stage |
+| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 33.9 to 55.9 ps after the tree (bank 4's payload array 1.1 ps short) | run 014, `make backend-clock-check` |
 | Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 19.7 ps at SS, estimated wires | run 014 clock tree stage |
 | Issue latency without contention | at most 7 cycles | 6 | bench `+test=latency` |
 | M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | bench `+test=accepts` |
 | DRS lines per 1,000 cycles | at least 998 | 735 (missed) | bench `+test=workload` |
-| Bench runs (ten) | pass | pass | `signoff run --only bench` |
-| Line and branch coverage | 90% each | 100% and 100% (two exclusions with reasons) | `make ci` |
-| Mutants | 26 of 30 overall, 14 of 20 in control | pass, 29 of 30 and 20 of 20 (one survivor: a write buffer arbiter's reset order) | `make ci` |
+| Bench, gate-level runs, proofs | pass | bench 14 of 14, gatesim 20 of 20 on the routed netlist, equiv and rtl 6 of 6 each, crossings 8 of 8, structure 7 of 7 | run 015 sign-off |
+| Line and branch coverage | 90% each | 100% and 100% (two exclusions with reasons) | run 015 sign-off |
+| Mutants | 26 of 30 overall, 14 of 20 in control | pass (one survivor: a write buffer arbiter's reset order) | run 015 sign-off |
 | Four-state reset check | no unknown control output | pass | `make xcheck` |
-| Constraints, both modes | sdc, constrained, exceptions | pass | `signoff run --early` on the global placement |
-| Standard cells | about 50,000 planned | 111,599 (14,207 um2) after synthesis | run 012 synthesis |
+| Standard cells | about 50,000 planned | 111,599 (14,207 um2) after synthesis; size check passes | run 012 synthesis, run 015 sign-off |
 | Utilization | 50% | 46.2% after placement at 232 um by 324.8 um | floorplan check, run 012 |
 | Grid share of M6 and M7 tracks | at most 30% | M6 26.2% (1,330 of 5,071 tracks), M7 26.6% (966 of 3,625) | floorplan check, run 012 |
 | SLVT share | at most 32% | 0.8% of 122,209 placed cells | floorplan check, run 012 |
 | Scan shift through all 16 chains | every chain shifts | pass on the clock-tree netlist of run 012 | `make scan-sim` |
-| Global route | no overflow, timing nearly met before detailed routing | no overflow after 50 iterations (956 edges in run 013, before the banks were stacked); setup -46.6 ps (TNS -0.29 ns), hold -2.1 ps after repair on global-route parasitics | run 014 global route stage |
-| Detailed routing, IR drop, DRC, LVS, GDS layers | per specification | not reached: detailed routing of run 014's global route has not been run | run 014 |
+| Detailed routing | no violation | 0 after 9 iterations, 1.94 m of wire, no antenna violation | run 015 route stage |
+| DRC | no class beyond a stock block's | pass (159 of 792 windows; 114,310 markers in 13 rules that stock blocks break too) | run 015 sign-off |
+| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 015 sign-off |
+| Power grid, static IR drop | within 3% per rail | grid check passes; the power and IR checks had not reported when this table was written | run 015 sign-off |
 
 Open items are listed in `signoff/pending`. The read workload misses its
 target because the bench's members return ready responses in random order,
 so a member's line for one port blocks its lines for the other port while
 each read-return buffer only drains at its egress rate. Three structures were
 tried (`signoff/pending` gives their figures).
-Timing closes at placement and nearly after the clock tree, but hold repair
-at the fast corner puts delay cells on the member response inputs and costs
-up to 45 ps of setup at SS (run 014). Global routing left 956 overflowed edges, nearly all
-where the open stretch of the read-return buffer column met the tag array of
-bank 1 (run 013). With the tracker banks stacked at the column ends like the
-buffer pairs, global routing ends with no overflow and -46.6 ps of setup after
-repair (run 014), but detailed routing has not been run yet. There is no GDS,
-no extracted timing and no sign-off run of the layout checks, IR drop, DRC
-or LVS yet. The netlist is still about twice the planned
-size.
+
+Setup is lost on two kinds of path. The register-to-macro paths into the
+read-return buffers and bank 4's tag array start at registers clocked late
+and end at macros clocked early (about 120 ps at SS on bank 4, for the 35 ps
+that DR12 asks at FF), and hold repair at FF puts delay cells on the member
+response inputs. The ECO stage recovers most of the setup loss on its own
+extraction, but it was stopped for memory beside the sign-off run and has
+not yet been signed off. The slew miss is a tie cell that drives a whole
+constant bus; the flow has no tie fanout repair yet. The netlist is still
+about twice the planned size.
 
 Every own check was seen to fail on its bad input with `make check-cases`:
 the GDS layer check on an M8 shape, the clock tree check on a late macro and
@@ -69,7 +77,10 @@ the scan simulation on a cut chain. The issue latency is a bench figure that
 the sign-off command holds to its limit. Clock skew and insertion are
 reported by `scripts/check_clock_tree.tcl`, which fails only on the macro
 offset and a clock slew limit, since the specification sets no other bound
-on them.
+on them. On the routed layout of run 015 the GDS layer check and the layout check
+of `scripts/check_floorplan.tcl` pass (utilization 48.5% without fill, SLVT
+2.4%). The scan simulation has not been run on the routed netlist yet
+(`make signoff` runs it).
 
 Known weaknesses of the tests: the bench's pair and waiter cases assume eight
 banks, its commit case allows 24 cycles for the request to cross (an estimate,
@@ -79,6 +90,9 @@ how members share a write buffer, and the scan simulation uses its own models
 of the scan flop and clock gate, because the kit's models ran every chain at
 about half its length in Verilator's zero-delay clock tree. The shift test
 cannot see two flops of one chain swapped, since length and polarity stay.
+The bench drives every input pin from its own process, because Verilator
+does not wake combinational logic after a write made inside a class
+function; before that the gate-level runs of the scan netlist failed.
 
 ## Layout of the repository
 
@@ -108,8 +122,9 @@ placement with its stage and floorplan checks, `signoff run --early` on the
 placed database and the four-state check. Other targets: `make flow-place`
 (placement with repair), `make model` (Murphi models, outside CI, about eight
 minutes), `make backend` (scan chains, clock tree, global and detailed
-routing, hand-off views, and the clock tree, GDS layer and layout checks on
-the result), `make scan-sim` (the shift simulation of the final netlist),
+routing, the timing ECO on the routed database, hand-off views with SPEF per
+corner, and the clock tree check after the tree and on the final layout, the
+GDS layer check and the layout check), `make scan-sim` (the shift simulation of the final netlist),
 `make check-cases` (every own check on its bad inputs, each expected to fail),
 `make power-sources` (rewrites the M7 feed points in
 `signoff/foggia_brg.power.toml`) and `make signoff` (the whole back end, the
