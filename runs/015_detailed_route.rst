@@ -73,8 +73,7 @@ Sign-off run
 ------------
 
 ``signoff run`` with every check on the routed database, its GDS and the
-flow's synthesized netlist (6 cores, 1 h 40 min; DRC on 159 of the die's 792
-windows). Verdict SIGNOFF FAIL:
+flow's synthesized netlist (6 cores; DRC on 159 of the die's 792 windows). Verdict SIGNOFF FAIL:
 
 .. list-table::
    :header-rows: 1
@@ -100,11 +99,27 @@ windows). Verdict SIGNOFF FAIL:
        its timing audits after 2 hours)
 
 The project's own checks on the same layout: ``scripts/check_gds_layers.py``
-passed (1,681,311 shapes, none above M7), and ``scripts/check_floorplan.tcl``
-passed once two faults of its own were mended. It had counted fill cells as
-utilization (94.4%; 48.5% without them), and it gave up after 32 buffers
-when tracing scan enables, which now pass through longer chains of repair
-buffers (6,039 false faults). The clock tree check on the extracted parasitics had not ended either.
+passed (1,681,311 shapes, none above M7), and the scan shift simulation of
+the routed netlist passed (``SCAN PASS: 16 chains shifted over 1671
+cycles``). ``scripts/check_floorplan.tcl`` passed once two faults of its own
+were mended. It had counted fill cells as utilization (94.4%; 48.5% without
+them), and it gave up after 32 buffers when tracing scan enables, which now
+pass through longer chains of repair buffers (6,039 false faults). The clock tree check on the extracted SPEF fails
+(``make backend-final-clock-check`` would run it)::
+
+   macro                         ff_macro  ff_regs ff_ahead  ss_macro  ss_regs ss_ahead
+   write_buffer1.beat0_ram.ram      271.5    276.0      4.5     435.7    483.3     47.6
+   write_buffer1.beat1_ram.ram      273.3    278.7      5.5     437.8    495.4     57.6
+   ...
+   read_buffer0.beat0_ram.ram       198.7    282.3     83.7     319.6    488.2    168.6
+   tracker.bank_slice[4].tracker_bank.tag_array.sram  187.8  276.5  88.7  297.9  493.3  195.4
+
+After the tree the same check, on estimated wires, gave 33.9 to 55.9 ps at FF
+(run 014). On the routed wires the pairs spread from 4.5 to 88.7 ps, and the
+two pairs furthest ahead are exactly the two endpoints of the worst setup
+paths. The branch step must therefore be checked on routed parasitics (for
+example after the global route stage, with a tap change as an ECO), and the
+long branch wires need a fixed layer.
 
 ECO stage
 ---------

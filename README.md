@@ -33,7 +33,7 @@ recorded in `runs/`, and `signoff/pending` lists every miss with its figure.
 | Output budget, member ready | met | -2.0 ps on mem2_rsp_ready at SS | run 015 sign-off |
 | Slew and capacitance | Liberty and SDC limits | a TIELO cell drives 20 flop and buffer inputs on one net (7.9 ns slew); one pin 23.6 fF against 23.04 | run 015 sign-off |
 | Timing ECO on the routed database | closes the rest | setup -61.8 to -18.9 ps (18 endpoints), hold TNS -212 to -7.6 ps, on its own extraction; its detailed route is still to be completed and signed off | run 015 ECO stage |
-| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 33.9 to 55.9 ps after the tree (bank 4's payload array 1.1 ps short) | run 014, `make backend-clock-check` |
+| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 4.5 to 88.7 ps on the routed layout (write_buffer1's pair short; 33.9 to 55.9 ps after the tree on estimated wires, run 014) | run 015, `scripts/check_clock_tree.tcl` with the extracted SPEF |
 | Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 19.7 ps at SS, estimated wires | run 014 clock tree stage |
 | Issue latency without contention | at most 7 cycles | 6 | bench `+test=latency` |
 | M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | bench `+test=accepts` |
@@ -46,7 +46,7 @@ recorded in `runs/`, and `signoff/pending` lists every miss with its figure.
 | Utilization | 50% | 46.2% after placement at 232 um by 324.8 um | floorplan check, run 012 |
 | Grid share of M6 and M7 tracks | at most 30% | M6 26.2% (1,330 of 5,071 tracks), M7 26.6% (966 of 3,625) | floorplan check, run 012 |
 | SLVT share | at most 32% | 0.8% of 122,209 placed cells | floorplan check, run 012 |
-| Scan shift through all 16 chains | every chain shifts | pass on the clock-tree netlist of run 012 | `make scan-sim` |
+| Scan shift through all 16 chains | every chain shifts | pass on the routed netlist of run 015 (16 chains over 1,671 cycles) | `make scan-sim` |
 | Detailed routing | no violation | 0 after 9 iterations, 1.94 m of wire, no antenna violation | run 015 route stage |
 | DRC | no class beyond a stock block's | pass (159 of 792 windows; 114,310 markers in 13 rules that stock blocks break too) | run 015 sign-off |
 | LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 015 sign-off |
@@ -58,11 +58,13 @@ so a member's line for one port blocks its lines for the other port while
 each read-return buffer only drains at its egress rate. Three structures were
 tried (`signoff/pending` gives their figures).
 
-Setup is lost on two kinds of path. The register-to-macro paths into the
-read-return buffers and bank 4's tag array start at registers clocked late
-and end at macros clocked early (about 120 ps at SS on bank 4, for the 35 ps
-that DR12 asks at FF), and hold repair at FF puts delay cells on the member
-response inputs. The ECO stage recovers most of the setup loss on its own
+Setup is lost on two kinds of path. The register-to-macro paths into
+read_buffer0's beat-0 array and bank 4's tag array end at macros clocked
+far ahead of their registers on the routed layout (169 and 195 ps at SS,
+where the tree stage had aimed at about 42 ps at FF), and hold repair at FF
+puts delay cells on the member response inputs. The macro branches moved by
+up to 50 ps between the tree's estimated wires and the routed ones, which
+also leaves write_buffer1's pair only 4.5 ps ahead at FF. The ECO stage recovers most of the setup loss on its own
 extraction, but it was stopped for memory beside the sign-off run and has
 not yet been signed off. The slew miss is a tie cell that drives a whole
 constant bus; the flow has no tie fanout repair yet. The netlist is still
@@ -79,8 +81,7 @@ reported by `scripts/check_clock_tree.tcl`, which fails only on the macro
 offset and a clock slew limit, since the specification sets no other bound
 on them. On the routed layout of run 015 the GDS layer check and the layout check
 of `scripts/check_floorplan.tcl` pass (utilization 48.5% without fill, SLVT
-2.4%). The scan simulation has not been run on the routed netlist yet
-(`make signoff` runs it).
+2.4%), and so does the scan shift simulation of its netlist.
 
 Known weaknesses of the tests: the bench's pair and waiter cases assume eight
 banks, its commit case allows 24 cycles for the request to cross (an estimate,
