@@ -135,13 +135,22 @@ refuses to start then. The swap now comes last. The third attempt repaired::
 
 and was then killed by the kernel for memory (31 GB) in detailed routing,
 beside the sign-off run. A fourth attempt, started when the sign-off run
-was in its last timing session, was still in detailed routing when this
-record was written.
+was in its last timing session, repaired the same way and was killed for
+memory too, in the first iteration of its detailed route::
+
+   Completing 30% with 2981838 violations.
+   elapsed time = 00:06:18, memory = 30244.29 (MB).
+
+Three million markers for 1,961 rerouted nets mean that the router did not
+keep the existing wires of the other nets as they were, so the stage as
+written is not a working ECO yet. Its repair figures stand only as estimates
+on its own extraction, and no ECO database exists.
 
 Next
 ----
 
 Tie cells per load (repair_tie_fanout) in the placement stage, a delay cell
-on core_rst_n ahead of the reset synchronizers, and the ECO stage run alone
-and signed off. The macro offset window of the tree should aim above 38 ps so
+on core_rst_n ahead of the reset synchronizers, and an ECO route that keeps
+the other nets' wires (tried first on a copy, alone on the machine), then
+signed off. The macro offset window of the tree should aim above 38 ps so
 that the swap is not needed.

@@ -32,7 +32,7 @@ recorded in `runs/`, and `signoff/pending` lists every miss with its figure.
 | Removal in the shift mode | met | -44.4 ps at core_reset_sync (core_rst_n input) | run 015 sign-off |
 | Output budget, member ready | met | -2.0 ps on mem2_rsp_ready at SS | run 015 sign-off |
 | Slew and capacitance | Liberty and SDC limits | a TIELO cell drives 20 flop and buffer inputs on one net (7.9 ns slew); one pin 23.6 fF against 23.04 | run 015 sign-off |
-| Timing ECO on the routed database | closes the rest | setup -61.8 to -18.9 ps (18 endpoints), hold TNS -212 to -7.6 ps, on its own extraction; its detailed route is still to be completed and signed off | run 015 ECO stage |
+| Timing ECO on the routed database | closes the rest | repairs reach setup -18.9 ps (18 endpoints) and hold TNS -7.6 ps on their own extraction, but its detailed route started with 2,981,838 markers and was killed for memory; no ECO database yet | run 015 ECO stage |
 | Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 4.5 to 88.7 ps on the routed layout (write_buffer1's pair short; 33.9 to 55.9 ps after the tree on estimated wires, run 014) | run 015, `scripts/check_clock_tree.tcl` with the extracted SPEF |
 | Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 19.7 ps at SS, estimated wires | run 014 clock tree stage |
 | Issue latency without contention | at most 7 cycles | 6 | bench `+test=latency` |
@@ -64,9 +64,10 @@ far ahead of their registers on the routed layout (169 and 195 ps at SS,
 where the tree stage had aimed at about 42 ps at FF), and hold repair at FF
 puts delay cells on the member response inputs. The macro branches moved by
 up to 50 ps between the tree's estimated wires and the routed ones, which
-also leaves write_buffer1's pair only 4.5 ps ahead at FF. The ECO stage recovers most of the setup loss on its own
-extraction, but it was stopped for memory beside the sign-off run and has
-not yet been signed off. The slew miss is a tie cell that drives a whole
+also leaves write_buffer1's pair only 4.5 ps ahead at FF. The ECO stage's repairs recover most of the setup loss on its own
+extraction, but its detailed route does not yet keep the other nets' wires
+(three million markers in its first iteration) and ran out of memory, so
+there is no ECO database. The slew miss is a tie cell that drives a whole
 constant bus; the flow has no tie fanout repair yet. The netlist is still
 about twice the planned size.
 
