@@ -78,7 +78,9 @@ $(BACKEND_DIR)/route.hash: FORCE $(BACKEND_DIR)/global_route.odb
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.hash
 	$(call backend_stage,route)
 
-# timing ECO on extracted parasitics, routed again where it changed
+# Timing ECO on extracted parasitics, routed again where it changed. It stays
+# out of the chain to the hand-off views until its detailed route keeps the
+# other nets' wires.
 $(BACKEND_DIR)/eco.hash: FORCE $(BACKEND_DIR)/route.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/route.odb flow/eco.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
@@ -86,8 +88,8 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.hash
 	$(call backend_stage,eco)
 
 # hand-off views: layout, netlist and abstract, then parasitics one corner a run
-$(BACKEND_DIR)/finish.hash: FORCE $(BACKEND_DIR)/eco.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/eco.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+$(BACKEND_DIR)/finish.hash: FORCE $(BACKEND_DIR)/route.odb
+	@$(STAMP) $@ $(BACKEND_DIR)/route.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/finish.hash
 	$(call backend_stage,finish,,FINISH_VIEW=layout)

@@ -1,7 +1,7 @@
 # Hand-off views from the routed database
 source $::env(FLOW_SCRIPTS)/common.tcl
 set ::clock_tree_built 1
-read_stage $::env(STAGE_DIR)/eco.odb
+read_stage $::env(STAGE_DIR)/route.odb
 set view $::env(FINISH_VIEW)
 set out $::env(STAGE_DIR)
 
