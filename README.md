@@ -124,9 +124,10 @@ placement with its stage and floorplan checks, `signoff run --early` on the
 placed database and the four-state check. Other targets: `make flow-place`
 (placement with repair), `make model` (Murphi models, outside CI, about eight
 minutes), `make backend` (scan chains, clock tree, global and detailed
-routing, the timing ECO on the routed database, hand-off views with SPEF per
-corner, and the clock tree check after the tree and on the final layout, the
-GDS layer check and the layout check), `make scan-sim` (the shift simulation of the final netlist),
+routing, hand-off views with SPEF per corner, and the clock tree check after
+the tree and on the final layout, the GDS layer check and the layout check),
+`make backend-eco` (the timing ECO on the routed database, kept out of the
+chain until its detailed route keeps the other nets' wires), `make scan-sim` (the shift simulation of the final netlist),
 `make check-cases` (every own check on its bad inputs, each expected to fail),
 `make power-sources` (rewrites the M7 feed points in
 `signoff/foggia_brg.power.toml`) and `make signoff` (the whole back end, the
