@@ -768,13 +768,25 @@ Power grid
 M1 and M2 carry the standard cell rails, M5 and M6 the core straps and M7
 the top straps. Straps on M6 and M7 together cover at most 30% of those
 layers' tracks over the core, which over 195 um by 273 um is 2,190 of
-their 7,310 tracks. Supply enters at feed points on M7, modeled as a
-regular array for each rail, 40 um pitch to start, with VDD and VSS offset
-by half a pitch. That is about 35 feed points per rail. The macro power pins
-on M4 are reached by M5 straps. The macro grid keeps 1 um clear above and
-below each macro, half the placement halo, so that the core M5 straps reach
-the rail of the first row beside a macro. With the full 2 um that rail got
-no via stack across a whole buffer column, and it dropped 7.1% (run 016).
+their 7,310 tracks. The layout uses 26.2% of M6 and 26.6% of M7 (run 019).
+
+Supply enters through bumps on a 40 um array for each rail, with the VDD
+and VSS arrays offset by half a pitch, which gives 48 bumps per rail over
+the 232 um by 324.8 um core. Each bump sits on a 16 um square pad that is
+joined to every M7 strap of its rail beneath it. The straps of one rail lie
+5.04 um apart, so a pad lands on three or four of them, and sign-off feeds each of
+those straps every 2 um along the pad (``make power-sources`` writes the
+points). With one feed point per bump, on a single 0.544 um strap, the
+current crowded into that strap and VDD dropped 4.6% (run 019). With the
+pads modeled, the same layout drops 2.3% on VDD and 1.8% on VSS (run 020).
+The chip's bump plan must therefore give every bump at least this pad and
+these contacts.
+
+The macro power pins on M4 are reached by M5 straps. The macro grid keeps
+1 um clear above and below each macro, half the placement halo, so that the
+core M5 straps reach the rail of the first row beside a macro. With the
+full 2 um that rail got no via stack across a whole buffer column, and it
+dropped 7.1% (run 016).
 
 Static IR drop must stay within 3% per rail at full load. At eight banks the
 macros draw 64 mW (8 x 3 mW tag, 8 x 2 mW payload, 8 x 3 mW buffer), and the

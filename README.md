@@ -14,8 +14,8 @@ run 019.
 
 ## Status
 
-The RTL is frozen at the commit that declares it (see "RTL freeze" in
-`doc/spec.rst`): 17,540 um2 of standard cells and 17,211 um2 of macros after
+The RTL is frozen at the commit that declares it (see "RTL freeze" in the
+specification): 17,540 um2 of standard cells and 17,211 um2 of macros after
 placement, which at 50% utilization and a 1.4 height-to-width ratio give a
 core of 222.8 um by 311.9 um (die 227.1 um by 316.2 um). The layout still uses
 the 232 um by 324.8 um core on which placement was closed.
@@ -53,8 +53,8 @@ five hours. Figures name the run that made them; runs are recorded in
 | Detailed routing | no violation | 0 after the ECO's route, 1.94 m of wire, no antenna violation | run 019 ECO route |
 | DRC | no class beyond a stock block's | pass (159 of 792 windows; 114,310 markers in 13 rules that stock blocks break too) | run 015 sign-off (before the ECO) |
 | LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 015 sign-off (before the ECO) |
-| Power | figure for the IR check | 195.8 mW at TT on the bench's workload | run 019 sign-off power check |
-| Static IR drop | within 3% per rail | VDD 4.6% at bank 4's tag array, VSS 3.7% at bank 3's (missed; VDD 7.1% before the grid change, run 016) | run 019 sign-off ir check |
+| Power | figure for the IR check | 195.8 mW at TT on the bench's workload | runs 019 and 020 sign-off power check |
+| Static IR drop | within 3% per rail | VDD 2.3% and VSS 1.8%, both at tag arrays, with each bump fed over its 16 um pad (4.6% and 3.7% with one point a bump, run 019) | run 020 sign-off ir check on run 019's layout |
 
 Open items are listed in `signoff/pending`. The read workload misses its
 target because the bench's members return ready responses in random order,
@@ -76,7 +76,10 @@ SS, and no repair_design runs on the routed database yet (RSZ-0074). The
 static IR drop of run 016 peaked in the first row above the lower buffer
 pairs, whose rail had no via stack to the M5 straps. The grid now stops
 1 um from the macros, half the placement halo, and the peak moved to the
-tag arrays, where the M7 and M6 mesh itself drops. The netlist is still
+tag arrays. There the drop came from feeding each bump into one M7 strap at
+one point. Fed over its 16 um pad, on every strap of its rail beneath it,
+the same layout drops 2.3% (run 020), and the integration notes require that
+pad of the chip's bump plan. The netlist is still
 about twice the planned size.
 
 Every own check was seen to fail on its bad input with `make check-cases`:
@@ -118,7 +121,7 @@ function; before that the gate-level runs of the scan netlist failed.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | Yosys and OpenROAD stage scripts, the seven-metal technology script, CI checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review, protocol models |
+| `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | run table and records |
 
 ## Building and testing
