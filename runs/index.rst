@@ -220,3 +220,13 @@ its record.
      - 0
      - 14,207 (synthesis)
      - Grid clearance at the macros, ECO bound and port reference
+   * - 020
+     - 7f266af
+     - sign-off power and IR on run 019's layout, with each bump fed over its pad
+     - -28.0 (run 019)
+     - -0.36 (run 019)
+     - -14.6 (run 019)
+     - 0
+     - 0
+     - 14,207 (synthesis)
+     - Bump pads as feed points
