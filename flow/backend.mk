@@ -79,18 +79,25 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.hash
 	$(call backend_stage,route)
 
 # Timing ECO on extracted parasitics: repairs and legalization with the other
-# cells held, then a detailed route of the nets that changed.
+# cells held, then a detailed route of every net from its guides.
 $(BACKEND_DIR)/eco_placed.hash: FORCE $(BACKEND_DIR)/route.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/route.odb flow/eco.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/eco_placed.odb: $(BACKEND_DIR)/eco_placed.hash
 	$(call backend_stage,eco)
 
-$(BACKEND_DIR)/eco.hash: FORCE $(BACKEND_DIR)/eco_placed.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/eco_placed.odb flow/eco_route.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+$(BACKEND_DIR)/eco_routed.hash: FORCE $(BACKEND_DIR)/eco_placed.odb
+	@$(STAMP) $@ $(BACKEND_DIR)/eco_placed.odb flow/eco_route.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+
+$(BACKEND_DIR)/eco_routed.odb: $(BACKEND_DIR)/eco_routed.hash
+	$(call backend_stage,eco_route)
+
+# macro branch buffers and fill, on the parasitics the route stage extracted
+$(BACKEND_DIR)/eco.hash: FORCE $(BACKEND_DIR)/eco_routed.odb
+	@$(STAMP) $@ $(BACKEND_DIR)/eco_routed.odb $(BACKEND_DIR)/eco/eco.spef flow/eco_fill.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.hash
-	$(call backend_stage,eco_route)
+	$(call backend_stage,eco_fill)
 
 # hand-off views: layout, netlist and abstract, then parasitics one corner a run
 $(BACKEND_DIR)/finish.hash: FORCE $(BACKEND_DIR)/eco.odb

@@ -38,9 +38,11 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 # ECO_ROUTE_SPEF names an extraction of this same routed database to reuse.
 if {[info exists ::env(ECO_ROUTE_SPEF)]} {
-  read_corners $::env(ECO_ROUTE_SPEF)
+  set route_spef $::env(ECO_ROUTE_SPEF)
+  read_corners $route_spef
 } else {
-  read_extracted $reports/route.spef
+  set route_spef $reports/route.spef
+  read_extracted $route_spef
 }
 
 # The SDC measures the registers' mean clock arrival, from which the port
@@ -168,7 +170,8 @@ global_connect
 # 35 ps at least, DR12): bank 4 and read_buffer0 about 85 and 68 ps ahead, and
 # write_buffer1 about 5 ps ahead. At SS an offset grows about 3.7 times, so
 # read_buffer0 at 58 ps still cost 34 ps of setup into its beat-0 array after the
-# ECO's route (run 018). A branch more than 50 ps ahead gets a BUFx2 in front of
+# ECO's route (run 018), and bank 0 at 50 ps cost 28 ps into its payload array
+# (run 019). A branch more than 45 ps ahead gets a BUFx2 in front of
 # its launch buffer, one at a time. A branch under 38 ps loses a delay cell if it
 # has one, and otherwise gets SLVT branch buffers after the ECO's detailed route.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -223,7 +226,7 @@ dict for {index members} [branch_macros] {
   set offset [branch_offset $members]
   puts $branch_log [format "branch %d: %s at %.1f ps" $index \
     [join [lmap member $members {get_full_name [lindex $member 0]}] " "] $offset]
-  for {set step 0} {$step < 6 && $offset > 50.0} {incr step} {
+  for {set step 0} {$step < 6 && $offset > 45.0} {incr step} {
     set name [add_branch_delay $index]
     set offset [branch_offset $members]
     puts $branch_log [format "  added %s: %.1f ps" $name $offset]
@@ -238,44 +241,74 @@ dict for {index members} [branch_macros] {
 }
 close $branch_log
 
-# Drivers over their capacitance limit get the next larger cell of their
-# family. repair_design cannot run here: it asks the global route for every
-# net and stops at one whose guides miss a pin (RSZ-0074).
-proc upsize_overloaded {} {
-  with_output_to_variable text {report_check_types -max_capacitance -violators}
-  set resized 0
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> pin_name]} continue
-    set pin [get_pins -quiet $pin_name]
-    if {![llength $pin]} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set master [$inst getMaster]
-    if {![regexp {^(.*x)[^x_]+(_ASAP7_75t_S?L)$} [$master getName] -> family flavour]} continue
-    set area [expr {[$master getWidth] * [$master getHeight]}]
-    set best ""
-    foreach cell [lsort -unique [get_property [get_lib_cells -quiet */${family}*${flavour}] name]] {
-      if {![regexp "^[string map {. \\.} $family]\[^x_\]+$flavour\$" $cell]} continue
-      if {[get_property [lindex [get_lib_cells */$cell] 0] dont_use]} continue
-      set candidate [[ord::get_db] findMaster $cell]
-      set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
-      if {$candidate_area > $area && ($best eq "" || $candidate_area < [lindex $best 1])} {
-        set best [list $candidate $candidate_area]
-      }
-    }
-    if {$best eq ""} continue
-    puts "eco: [$inst getName] [$master getName] -> [[lindex $best 0] getName]"
-    $inst swapMaster [lindex $best 0]
-    incr resized
-  }
-  return $resized
-}
-upsize_overloaded
+# Slew and capacitance
+# Run 019 had 429 pins over 320 ps at SS after routing, on long signal nets.
+# repair_design stops on global-route parasitics at a net whose guides miss a
+# pin (RSZ-0074), so it estimates the nets it changes from their placement,
+# while the SPEF stands for the others. The global route then takes in the
+# new buffers before timing repair goes back to global-route parasitics.
+estimate_parasitics -placement
+read_corners $route_spef
+repair_design
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_corners $route_spef
+read_sdc $::env(FLOW_SDC)
 
 # setup first, then hold with the hold buffers freed
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 set_dont_use [get_lib_cells */HB*]
+
+# Hold endpoints left by the repair
+# repair_timing -hold stopped with RSZ-0064 on the member response inputs, up
+# to 15 ps short at FF with about 150 ps of setup to spare (run 019). Each
+# endpoint still short gets HB1 delay cells ahead of its data pin, beside its
+# flop, about 10 ps each at FF and 25 ps at SS. The count comes from the slack
+# before any edit, because the SPEF of a cut net no longer reaches its new
+# pin, and a re-read slack then loses the wire delay of that net.
+set hold_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+set hold_endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max 2 -group_path_count 2000 -endpoint_path_count 1] {
+  lappend hold_endpoints [get_full_name [get_property $path endpoint]]
+}
+set hold_plan {}
+foreach name [lsort -unique $hold_endpoints] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set hold_slack [get_property $pin slack_min]
+  set setup_slack [get_property $pin slack_max]
+  set count [expr {min(3, int(ceil((4.0 - $hold_slack) / 10.0)))}]
+  while {$count > 0 && $setup_slack - 25.0 * $count < 40.0} {
+    incr count -1
+  }
+  if {$count > 0} {
+    lappend hold_plan [list $pin $count]
+  }
+}
+set hold_cells 0
+foreach entry $hold_plan {
+  lassign $entry pin count
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set step 0} {$step < $count} {incr step} {
+    set flop [$iterm getInst]
+    set cell_name hold_delay_$hold_cells
+    set delay [odb::dbInst_create $block $hold_master $cell_name]
+    $delay setLocation {*}[$flop getLocation]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${cell_name}_net]
+    set source [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $net
+    incr hold_cells
+  }
+}
+global_connect
+puts "eco: [llength [lsort -unique $hold_endpoints]] hold endpoints left by the repair, $hold_cells delay cells added at [llength $hold_plan]"
 report_slack $reports/slack_repaired.txt
 
 # Cells that kept their master are held while the new and resized ones are
