@@ -2,6 +2,7 @@
 # views. Each stage reruns when the hash of its inputs changes.
 
 BACKEND_DIR ?= build/backend
+ECO2_DIR = $(BACKEND_DIR)/eco2
 BACKEND_THREADS ?= 8
 SHIFT_SDC ?= constraints/foggia_brg_shift.sdc
 PYTHON_EXE ?= python3
@@ -28,7 +29,7 @@ backend-scan: $(BACKEND_DIR)/scan_chains.odb
 backend-cts: $(BACKEND_DIR)/cts.odb
 backend-global-route: $(BACKEND_DIR)/global_route.odb
 backend-route: $(BACKEND_DIR)/route.odb
-backend-eco: $(BACKEND_DIR)/eco.odb
+backend-eco: $(ECO2_DIR)/eco.odb
 backend-finish: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final_slow.spef $(BACKEND_DIR)/final_fast.spef $(BACKEND_DIR)/final.gds
 
 # placed database
@@ -99,15 +100,45 @@ $(BACKEND_DIR)/eco.hash: FORCE $(BACKEND_DIR)/eco_routed.odb
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.hash
 	$(call backend_stage,eco_fill)
 
+# Second ECO round on the first round's routed and filled database. The same
+# three scripts run in a folder of their own, where that database stands as
+# route.odb. After one round, setup at bank 1's payload array read -9.7 ps on
+# estimated wires and -66.4 ps after the reroute (run 022).
+ECO2_SETTINGS = STAGE_DIR=$(ECO2_DIR)
+
+$(ECO2_DIR)/route.odb: $(BACKEND_DIR)/eco.odb
+	mkdir -p $(ECO2_DIR)
+	cp $< $@
+
+$(ECO2_DIR)/eco_placed.hash: FORCE $(ECO2_DIR)/route.odb
+	@$(STAMP) $@ $(ECO2_DIR)/route.odb flow/eco.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+
+$(ECO2_DIR)/eco_placed.odb: $(ECO2_DIR)/eco_placed.hash
+	$(call backend_stage,eco,_2,$(ECO2_SETTINGS))
+
+$(ECO2_DIR)/eco_routed.hash: FORCE $(ECO2_DIR)/eco_placed.odb
+	@$(STAMP) $@ $(ECO2_DIR)/eco_placed.odb flow/eco_route.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+
+$(ECO2_DIR)/eco_routed.odb: $(ECO2_DIR)/eco_routed.hash
+	$(call backend_stage,eco_route,_2,$(ECO2_SETTINGS))
+
+$(ECO2_DIR)/eco.hash: FORCE $(ECO2_DIR)/eco_routed.odb
+	@$(STAMP) $@ $(ECO2_DIR)/eco_routed.odb $(ECO2_DIR)/eco/eco.spef flow/eco_fill.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+
+$(ECO2_DIR)/eco.odb: $(ECO2_DIR)/eco.hash
+	$(call backend_stage,eco_fill,_2,$(ECO2_SETTINGS))
+
 # hand-off views: layout, netlist and abstract, then parasitics one corner a run
-$(BACKEND_DIR)/finish.hash: FORCE $(BACKEND_DIR)/eco.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/eco.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+FINISH_SETTINGS = FINISH_DB=$(ECO2_DIR)/eco.odb
+
+$(BACKEND_DIR)/finish.hash: FORCE $(ECO2_DIR)/eco.odb
+	@$(STAMP) $@ $(ECO2_DIR)/eco.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/finish.hash
-	$(call backend_stage,finish,,FINISH_VIEW=layout)
+	$(call backend_stage,finish,,FINISH_VIEW=layout $(FINISH_SETTINGS))
 
 $(BACKEND_DIR)/final_%.spef: $(BACKEND_DIR)/finish.hash
-	$(call backend_stage,finish,_$*,FINISH_VIEW=$*)
+	$(call backend_stage,finish,_$*,FINISH_VIEW=$* $(FINISH_SETTINGS))
 
 # The KLayout technology is a run-time copy of the kit's, with absolute LEF paths
 # because KLayout reads them relative to the DEF. The kit ships no layout for the

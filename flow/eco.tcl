@@ -118,11 +118,12 @@ puts "eco: [llength $tie_buffers] buffers removed from constant nets, $new_ties 
 # cells ahead of the synchronizer's reset pins add about 120 ps at SS and 55 ps
 # at FF; the functional bound on the reset path is a full core period.
 # insert_buffer crashes here like repair_tie_fanout, so the cells are made here
-# too, beside the synchronizer.
+# too, beside the synchronizer. The second round finds them in place.
 set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set reset_pins [lmap pin [get_pins core_reset_sync.stages*_reg/RESETN] {sta::sta_to_db_pin $pin}]
 set location [[[lindex $reset_pins 0] getInst] getLocation]
 foreach stage {0 1} {
+  if {[$block findInst core_reset_delay_$stage] ne "NULL"} continue
   set source [[lindex $reset_pins 0] getNet]
   set delay [odb::dbInst_create $block $delay_cell core_reset_delay_$stage]
   $delay setLocation {*}$location
@@ -289,12 +290,16 @@ foreach name [lsort -unique $hold_endpoints] {
   }
 }
 set hold_cells 0
+set hold_index 0
 foreach entry $hold_plan {
   lassign $entry pin count
   set iterm [sta::sta_to_db_pin $pin]
   for {set step 0} {$step < $count} {incr step} {
     set flop [$iterm getInst]
-    set cell_name hold_delay_$hold_cells
+    while {[$block findInst hold_delay_$hold_index] ne "NULL"} {
+      incr hold_index
+    }
+    set cell_name hold_delay_$hold_index
     set delay [odb::dbInst_create $block $hold_master $cell_name]
     $delay setLocation {*}[$flop getLocation]
     $delay setPlacementStatus PLACED

@@ -10,7 +10,7 @@ set out $::env(STAGE_DIR)
 # since write_timing_model would count the input driver into every arc, the
 # clock port's too; the driver is applied again for the session's reports.
 if {$view in {slow fast}} {
-  read_db $out/eco.odb
+  read_db $::env(FINISH_DB)
   set sdc_in [open $::env(FLOW_SDC)]
   set model_sdc $out/model_$view.sdc
   set sdc_out [open $model_sdc w]
@@ -39,7 +39,7 @@ if {$view in {slow fast}} {
   exit
 }
 
-read_stage $out/eco.odb
+read_stage $::env(FINISH_DB)
 
 # database, layout, netlist, abstract and the functional constraints
 write_db $out/final.odb
