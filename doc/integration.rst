@@ -76,7 +76,7 @@ Clocks
 core_clk (1.111 ns) and fabric_clk (2.5 ns) are asynchronous to each
 other, and the block has its own tree for each. Both clocks must run during
 a reset, because the registers use the synchronized reset synchronously.
-The insertion delays below are those of the final layout of run 019 with
+The insertion delays below are those of the final layout of run 023 with
 its extracted parasitics, from the clock port to the clock pins, rising
 edge.
 
@@ -89,15 +89,15 @@ edge.
      - SS (ps)
      - Registers that feed the macros, average
    * - core_clk
-     - 223 to 367
-     - 326 to 568
-     - 276 ps at FF, 493 ps at SS
+     - 227 to 364
+     - 325 to 566
+     - 275 ps at FF, 488 ps at SS
    * - fabric_clk
      - 62 to 101
      - 97 to 157
      -
 
-The macros are clocked from an earlier branch of core_clk, 39 to 56 ps
+The macros are clocked from an earlier branch of core_clk, 38 to 52 ps
 ahead of the registers that feed them at FF. That offset is inside the
 block, and the chip does not see it.
 
@@ -164,6 +164,6 @@ Not signed off
 
 The block is not yet signed off. The open items, each with its figure, are
 listed in ``signoff/pending`` and summarized in the README. The chip team
-should expect setup misses of a few tens of ps into the tracker arrays at
-SS and hold misses of up to 15 ps on member response inputs at FF until
-they are closed.
+should expect setup misses of up to 82 ps into the tracker's payload arrays
+and the read-return buffers at SS, and 13 pins over the slew limit at SS,
+until they are closed. Hold is met at every corner.

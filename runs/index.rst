@@ -230,3 +230,33 @@ its record.
      - 0
      - 14,207 (synthesis)
      - Bump pads as feed points
+   * - 021
+     - 48627de
+     - whole sign-off run (make signoff) on run 019's database
+     - -28.0
+     - -0.36
+     - -14.6
+     - 0
+     - 0 (router); sign-off routing check failed on lost patches
+     - 19,103 (layout)
+     - Whole sign-off run on the ECO database
+   * - 022
+     - be5cf1a
+     - ECO with slew repair and hold delay cells, database written before extraction; own checks and part of the sign-off run
+     - -66.4
+     - -0.35
+     - -7.9
+     - 0
+     - 0
+     - \-
+     - ECO with slew repair, hold delay cells and the router's patches kept
+   * - 023
+     - 4845c20
+     - second ECO round; own checks and part of the sign-off run
+     - -81.9
+     - -0.17
+     - met
+     - 0
+     - 0
+     - \-
+     - Second ECO round
