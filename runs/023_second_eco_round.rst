@@ -8,7 +8,10 @@ cells past those in place, which leaves the first round as it was, so the
 first round's stage hash was renewed by hand and make built the second
 round and the views. Then the project's own layout checks,
 ``make scan-sim`` and ``signoff run --only ... --record`` with the checks
-named below.
+named below. Routing, IR and macros were run again in a second
+``--only`` run beside the first, whose clock check held the queue. The
+first had not finished when this record was written, so
+``runs/signoff.csv`` still holds the figures of run 021.
 
 The second round runs the three ECO scripts again on the routed and filled
 database of the first, in ``build/backend/eco2``, so its repairs start from
@@ -63,10 +66,10 @@ Checks
      - not finished when this record was written
    * - DRC, LVS, routing
      - pass
-     - DRC and LVS pass; routing check not finished when this record was written
+     - pass
    * - static IR drop, VDD and VSS
      - 2.3% and 1.8%
-     - VDD 2.3%; VSS not finished when this record was written
+     - 2.3% and 1.8%
    * - power
      - 195.8 mW
      - 196 mW

@@ -54,11 +54,11 @@ Figures name the run that made them; runs are recorded in `runs/`, and
 | SLVT share | at most 32% | 2.5% of 135,618 cells | layout check, run 023 |
 | No geometry above M7 | none | none in 1,690,492 shapes | GDS layer check, run 023 |
 | Scan shift through all 16 chains | every chain shifts | pass on the final netlist (16 chains over 1,671 cycles) | `make scan-sim`, run 023 |
-| Detailed routing | no violation | 0 after both ECO routes, 1.94 m of wire, no antenna violation; sign-off routing check passes | run 023 ECO route, run 022 sign-off routing check |
+| Detailed routing | no violation | 0 after both ECO routes, 1.94 m of wire, no antenna violation; sign-off routing check passes | run 023 ECO route and sign-off routing check |
 | DRC | no class beyond a stock block's | pass | run 023 sign-off drc check |
 | LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 023 sign-off lvs check |
 | Power | figure for the IR check | 196 mW at TT on the bench's workload | run 023 sign-off power check |
-| Static IR drop | within 3% per rail | VDD 2.3% (16.3 mV at bank 4's tag array), VSS 1.8%, each bump fed over its 16 um pad | VDD run 023, VSS run 022 sign-off ir check |
+| Static IR drop | within 3% per rail | VDD 2.3% (16.3 mV at bank 4's tag array), VSS 1.8%, each bump fed over its 16 um pad | run 023 sign-off ir check |
 
 Open items are listed in `signoff/pending`. The read workload misses its
 target because the bench's members return ready responses in random order,
