@@ -79,7 +79,7 @@ round met on estimated wires and missed after the reroute, because a
 resized driver's net is estimated from the global route with far less wire
 than the detailed route gives it. The static IR drop came from feeding each
 bump into one M7 strap at one point. Fed over its 16 um pad, on every strap
-of its rail beneath it, the layout drops well under 3% (runs 020 and 023),
+of its rail beneath it, the layout drops 2.3% and 1.8% (runs 020 and 023),
 and the integration notes require that pad of the chip's bump plan. The
 netlist is still about twice the planned size.
 
