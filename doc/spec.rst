@@ -237,8 +237,19 @@ A member interface reports each finished line to the tracker, a read once
 its beat 1 is in the read-return buffer and a write on its write
 completion. Each bank queues its completions. A completion reads the
 entry's payload to form the S2M response, and the entry stays valid until
-that read is granted the payload port. The entry is freed in the cycle of
-the grant. In the cycle after the free, the tracker reads the other way's
+the tracker grants that read. The entry is freed in the cycle of the grant.
+The bank reads the payload of its completion queue's head in every cycle
+that its payload port is free, whether or not the tracker grants it, so the
+array's enable and address come from the bank's own registers and never
+wait on the grant. The tracker grants only banks whose port is free, so a
+granted completion always has its read in the same cycle, and a read that
+is not granted changes no state. With the enable taken from the grant, the
+path from one bank's completion count through the completion arbiter to
+another bank's payload enable was the worst setup path of every routed run
+(run 023: -81.9 ps at SS from bank 4 to bank 1). The change adds no cycle:
+the grant, the read and the free stay in one cycle, so completion latency
+is as before. It costs a payload read in each cycle that a completion waits
+on the arbiter or on response-queue room. In the cycle after the free, the tracker reads the other way's
 waiting bit. This catches a request that became a waiter in T1 in the same
 cycle as the free.
 
@@ -307,9 +318,10 @@ Hazards and their rules
    * - Payload port
      - Single port. Priority goes to an allocation write (a same-set pair
        defers its second write one cycle), then completion reads, then
-       wakeup reads. A wakeup read waits until the bank's completion queue
-       is empty, so the payload address never depends on the completion
-       grant.
+       wakeup reads. A completion read goes out whenever the port is free
+       and the queue holds a completion, granted or not, and a wakeup read
+       waits until the bank's completion queue is empty, so neither the
+       payload enable nor its address depends on the completion grant.
    * - Completion queue full
      - The bank grants no new allocation in T0 until the queue drains, so
        completions are not starved.

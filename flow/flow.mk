@@ -11,11 +11,11 @@ FLOW_SDC ?= constraints/foggia_brg_func.sdc
 DESIGN_TOP ?= foggia_brg
 CORE_PERIOD_PS ?= 1111
 PLACE_DENSITY ?= 0.60
-# The netlist is about 16,000 um2 of cells after the scan swap, plus 17,200 um2
-# of macros, so 232 um by 324.8 um puts global placement at about 44% and
-# leaves room for the buffers of timing repair. The planned 195 um core would
-# be about 63% full before repair. The final outline is derived at RTL freeze.
-CORE_WIDTH ?= 232
+# The outline derived at RTL freeze (see "RTL freeze" in the specification):
+# 17,540 um2 of standard cells and 17,211 um2 of macros after placement, at 50%
+# utilization and 1.4 times taller than wide, give a core of 222.8 um by
+# 311.9 um and a die of 227.1 um by 316.2 um.
+CORE_WIDTH ?= 222.8
 
 # Timing-driven global placement did not finish a fifth of the design in
 # 20 minutes at this size, so it stays off until the netlist shrinks.

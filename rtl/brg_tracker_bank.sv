@@ -365,6 +365,7 @@ module brg_tracker_bank (
   logic        deferred_way;
   logic [6:0]  deferred_address;
   logic        allocate_now;
+  logic        completion_read;
   logic [6:0]  allocate_address;
   logic [63:0] allocate_data;
   logic        payload_enable;
@@ -376,8 +377,12 @@ module brg_tracker_bank (
   assign payload_free = !deferred_valid && lookup_valid == 2'b00;
   assign deferred_next = first_allocate && second_allocate;
 
-  // A wakeup read waits while any completion is queued, so the payload address never waits on the
-  // completion grant, which arrives late from the tracker.
+  // The completion head's payload is read in every cycle that the port is free, whether or not
+  // the tracker grants it, so the array's enable comes from this bank's flops alone and never
+  // waits on the completion grant, which arrives late from the tracker. The tracker grants only
+  // banks whose port is free, so a granted completion always has its read in that cycle; a read
+  // that loses the grant changes no state. A wakeup read waits while any completion is queued.
+  assign completion_read = payload_free && completion_head_valid;
   assign wake_read = payload_free && !completion_head_valid && woken_any && !wake_valid && !wake_read_pending;
 
   assign allocate_now = first_allocate || second_allocate;
@@ -385,7 +390,7 @@ module brg_tracker_bank (
   assign allocate_data = first_allocate ? lookup_payload[first] : lookup_payload[second];
 
   always_comb begin
-    payload_enable = deferred_valid || allocate_now || completion_grant || wake_read;
+    payload_enable = deferred_valid || allocate_now || completion_read || wake_read;
     payload_write = deferred_valid || allocate_now;
     payload_write_data = deferred_valid ? deferred_payload : allocate_data;
     if (deferred_valid) begin
@@ -562,8 +567,8 @@ module brg_tracker_bank (
   // one payload port use per cycle
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
-      assert (32'(deferred_valid) + 32'(allocate_now) + 32'(completion_grant) + 32'(wake_read) <= 1);
-      assert (!completion_grant || (completion_head_valid && payload_free));
+      assert (32'(deferred_valid) + 32'(allocate_now) + 32'(completion_read) + 32'(wake_read) <= 1);
+      assert (!completion_grant || completion_read);
       assert (!(completion_push && completion_full));
       assert (!(deferred_valid && lookup_valid != 2'b00));
       assert (lookup_valid == 2'b00 || row_valid == {valid[{lookup_set, 1'b1}], valid[{lookup_set, 1'b0}]});

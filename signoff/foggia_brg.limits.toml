@@ -88,5 +88,12 @@ figure = "bench_accepts_per_kcycle"
 min = 1996
 
 [[goal]]
-figure = "bench_max_issue_latency_cycles"
+figure = "bench_issue_latency_cycles"
 max = 7
+
+# outline at RTL freeze: 17,540 um2 of standard cells and 17,211 um2 of
+# macros at 50% utilization give a core of 222.8 by 311.9 um, and the die
+# with its 2.16 um margins is 227.1 by 316.2 um (71,820 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 71900
