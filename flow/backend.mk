@@ -48,7 +48,7 @@ $(BACKEND_DIR)/scan_chains.odb: $(BACKEND_DIR)/scan_chains.hash
 
 # clock trees and hold repair
 $(BACKEND_DIR)/cts.hash: FORCE $(BACKEND_DIR)/scan_chains.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/scan_chains.odb flow/cts.tcl $(OPENROAD_COMMON) $(FLOW_SDC) $(SHIFT_SDC)
+	@$(STAMP) $@ $(BACKEND_DIR)/scan_chains.odb flow/cts.tcl flow/routing_layers.tcl $(OPENROAD_COMMON) $(FLOW_SDC) $(SHIFT_SDC)
 
 $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.hash
 	$(call backend_stage,cts)
@@ -67,14 +67,14 @@ backend-final-clock-check: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final_slow.sp
 
 # global route and repair
 $(BACKEND_DIR)/global_route.hash: FORCE $(BACKEND_DIR)/cts.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/cts.odb flow/global_route.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+	@$(STAMP) $@ $(BACKEND_DIR)/cts.odb flow/global_route.tcl flow/routing_layers.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/global_route.odb: $(BACKEND_DIR)/global_route.hash
 	$(call backend_stage,global_route)
 
 # detailed route and fill
 $(BACKEND_DIR)/route.hash: FORCE $(BACKEND_DIR)/global_route.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/global_route.odb flow/route.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+	@$(STAMP) $@ $(BACKEND_DIR)/global_route.odb flow/route.tcl flow/routing_layers.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.hash
 	$(call backend_stage,route)
@@ -159,7 +159,7 @@ backend-gds-check: $(BACKEND_DIR)/final.gds
 # Floorplan targets again on the routed database: utilization, SLVT share, grid
 # share on M6 and M7, halos, pin sides and scan.
 backend-layout-check: $(BACKEND_DIR)/final.def
-	$(BACKEND_SETTINGS) STAGE_DB=$(BACKEND_DIR)/final.odb CHECK_LEGAL_CELLS=1 openroad -no_init -exit \
+	$(BACKEND_SETTINGS) STAGE_DB=$(BACKEND_DIR)/final.odb CHECK_LEGAL_CELLS=1 UTILISATION_BAND="48.5 56" openroad -no_init -exit \
 	  scripts/check_floorplan.tcl > $(BACKEND_DIR)/check_layout.log 2>&1 || { tail -30 $(BACKEND_DIR)/check_layout.log; exit 1; }
 	tail -4 $(BACKEND_DIR)/check_layout.log
 
@@ -170,7 +170,7 @@ power-sources: $(FLOW_DIR)/pdn.odb
 
 # Bad inputs: each of the project's own layout checks must fail on its case.
 CASES_DIR ?= build/cases
-FLOORPLAN_FAULTS = slvt grid utilization scan scan_enable pin_side
+FLOORPLAN_FAULTS = slvt grid utilization outline scan scan_enable pin_side
 
 # Runs $(1) and succeeds only if it fails, logging to $(2).
 define expect_failure

@@ -4,9 +4,12 @@ set platform $::env(PLATFORM_DIR)
 set macros {fakeregfile_64x64 fakeram7_128x64 fakeram7_64x256}
 set_thread_count $::env(FLOW_THREADS)
 
-# The macros have one typical view, which stands in at both corners.
-define_corners slow fast
-foreach {corner suffix} {slow SS fast FF} {
+# The macros have one typical view, which stands in at every corner. Stages
+# time at SS and FF, and checks may load TT as well through FLOW_CORNERS.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set suffix [dict get {slow SS typical TT fast FF} $corner]
   foreach flavour {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       read_liberty -corner $corner $platform/lib/${group}_${flavour}_${suffix}.lib

@@ -1,7 +1,7 @@
 # Clock trees, early macro branch and hold repair
 source $::env(FLOW_SCRIPTS)/common.tcl
 read_stage $::env(STAGE_DIR)/scan_chains.odb
-source $platform/fastroute.tcl
+source $::env(FLOW_SCRIPTS)/routing_layers.tcl
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/cts
 file mkdir $reports

@@ -14,6 +14,11 @@ set aspect [expr {$core_height / $core_width}]
 if {abs($aspect - 1.4) > 0.02} {
   lappend faults "core is [format %.3f $aspect] times taller than wide, not 1.4"
 }
+
+# The outline derived at RTL freeze, within one site and one row
+if {abs($core_width - 222.8) > 0.054 || abs($core_height - 311.9) > 0.27} {
+  lappend faults [format "core is %.2f by %.2f um, not the derived 222.8 by 311.9 um" $core_width $core_height]
+}
 set used 0.0
 set cells 0
 set slvt 0
@@ -33,8 +38,12 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {100.0 * $used / ($core_width * $core_height)}]
 puts [format "utilisation %.1f%%, %d cells, SLVT %.1f%%" $utilisation $cells [expr {100.0 * $slvt / max($cells, 1)}]]
-if {$utilisation < 40 || $utilisation > 60} {
-  lappend faults [format "utilisation %.1f%% is outside 40 to 60%%" $utilisation]
+# Placement is held to 50% within 1.5 points. The tree, repair and ECO cells
+# add about 2.5 points after placement (46.1% to 48.7% in run 023), so the
+# final layout passes UTILISATION_BAND to allow for them.
+lassign [expr {[info exists ::env(UTILISATION_BAND)] ? $::env(UTILISATION_BAND) : {48.5 51.5}}] least most
+if {$utilisation < $least || $utilisation > $most} {
+  lappend faults [format "utilisation %.1f%% is outside %s to %s%%" $utilisation $least $most]
 }
 if {$slvt > 0.32 * $cells} {
   lappend faults "SLVT is $slvt of $cells cells, over 32%"
@@ -177,8 +186,9 @@ if {$top ne "M7"} {
   lappend faults "top routing layer is $top"
 }
 set route_settings [read [open $::env(PLATFORM_DIR)/fastroute.tcl]]
-if {![regexp {set_routing_layers -signal M2-M7} $route_settings] || ![regexp {set_routing_layers -clock M4-M7} $route_settings]} {
-  lappend faults "routing layers in fastroute.tcl are not M2-M7 for signals and M4-M7 for clocks"
+set clock_settings [read [open $::env(FLOW_SCRIPTS)/routing_layers.tcl]]
+if {![regexp {set_routing_layers -signal M2-M7} $route_settings] || ![regexp {\nset_routing_layers -clock M4-M5} $clock_settings]} {
+  lappend faults "routing layers are not M2-M7 for signals and M4-M5 for clock trunks"
 }
 
 # Scan: every flop is an SDFH with SE on scan_en. The reset synchronizers'

@@ -59,13 +59,20 @@ switch $fault {
   }
 
   utilization {
-    # Core shrunk by 15% each way about its centre, so the aspect ratio holds
-    # and only the utilisation moves (46% to about 64% on the placed design).
-    set scale 0.85
+    # Core shrunk by 3% each way about its centre, so the aspect ratio holds
+    # and the utilisation moves from about 50% to 53%.
+    set scale 0.97
     set margin_x [expr {round((1 - $scale) * [$core dx] / 2)}]
     set margin_y [expr {round((1 - $scale) * [$core dy] / 2)}]
     $block setCoreArea [odb::Rect x [expr {[$core xMin] + $margin_x}] [expr {[$core yMin] + $margin_y}] \
       [expr {[$core xMax] - $margin_x}] [expr {[$core yMax] - $margin_y}]]
+  }
+
+  outline {
+    # Core grown by 1% each way, within the utilisation band and at the same
+    # aspect ratio, so that only the outline is wrong.
+    $block setCoreArea [odb::Rect x [$core xMin] [$core yMin] \
+      [expr {[$core xMax] + round(0.01 * [$core dx])}] [expr {[$core yMax] + round(0.01 * [$core dy])}]]
   }
 
   scan {
