@@ -54,14 +54,14 @@ $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.hash
 	$(call backend_stage,cts)
 
 backend-clock-check: $(BACKEND_DIR)/cts.odb
-	$(BACKEND_SETTINGS) CHECK_DB=$(BACKEND_DIR)/cts.odb openroad -no_init -exit scripts/check_clock_tree.tcl \
+	$(BACKEND_SETTINGS) CHECK_DB=$(BACKEND_DIR)/cts.odb FLOW_CORNERS="slow typical fast" openroad -no_init -exit scripts/check_clock_tree.tcl \
 	  > $(BACKEND_DIR)/check_clock_tree.log 2>&1 || { tail -30 $(BACKEND_DIR)/check_clock_tree.log; exit 1; }
 	tail -1 $(BACKEND_DIR)/check_clock_tree.log
 
 # the same check on the final layout with its extracted parasitics
 backend-final-clock-check: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final_slow.spef $(BACKEND_DIR)/final_fast.spef
 	$(BACKEND_SETTINGS) CHECK_DB=$(BACKEND_DIR)/final.odb CHECK_SPEF_SLOW=$(BACKEND_DIR)/final_slow.spef \
-	  CHECK_SPEF_FAST=$(BACKEND_DIR)/final_fast.spef openroad -no_init -exit scripts/check_clock_tree.tcl \
+	  CHECK_SPEF_FAST=$(BACKEND_DIR)/final_fast.spef FLOW_CORNERS="slow typical fast" openroad -no_init -exit scripts/check_clock_tree.tcl \
 	  > $(BACKEND_DIR)/check_clock_tree_final.log 2>&1 || { tail -30 $(BACKEND_DIR)/check_clock_tree_final.log; exit 1; }
 	tail -1 $(BACKEND_DIR)/check_clock_tree_final.log
 
@@ -183,9 +183,9 @@ check-cases: $(FLOW_DIR)/place.odb
 	mkdir -p $(CASES_DIR)
 	$(PYTHON_EXE) tests/cases/gds_layers.py $(CASES_DIR)
 	$(call expect_failure,$(PYTHON_EXE) scripts/check_gds_layers.py $(CASES_DIR)/gds_shape_on_m8.gds --technology $(KLAYOUT_TECH),$(CASES_DIR)/gds_m8.log)
-	$(call expect_failure,$(BACKEND_SETTINGS) CHECK_DB=tests/cases/clock_tree_late_macro.def FLOW_SDC=tests/cases/clock_tree_late_macro.sdc \
+	$(call expect_failure,$(BACKEND_SETTINGS) CHECK_DB=tests/cases/clock_tree_late_macro.def FLOW_SDC=tests/cases/clock_tree_late_macro.sdc FLOW_CORNERS="slow typical fast" \
 	  openroad -no_init -exit scripts/check_clock_tree.tcl,$(CASES_DIR)/clock_late_macro.log)
-	$(call expect_failure,$(BACKEND_SETTINGS) CHECK_DB=tests/cases/clock_tree_late_macro.def FLOW_SDC=tests/cases/clock_tree_slew_limit.sdc \
+	$(call expect_failure,$(BACKEND_SETTINGS) CHECK_DB=tests/cases/clock_tree_late_macro.def FLOW_SDC=tests/cases/clock_tree_slew_limit.sdc FLOW_CORNERS="slow typical fast" \
 	  openroad -no_init -exit scripts/check_clock_tree.tcl,$(CASES_DIR)/clock_slew.log)
 	for fault in $(FLOORPLAN_FAULTS); do \
 	  FAULT=$$fault STAGE_DB=$(FLOW_DIR)/place.odb OUT_DB=$(CASES_DIR)/floorplan_$$fault.odb \

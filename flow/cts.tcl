@@ -538,6 +538,58 @@ detailed_placement
 global_connect
 update_arrivals
 
+# Clock slew at the registers
+# The builder can leave a register far from its net's other sinks. One
+# fabric_clk register at the south edge hung 87 um from its driver and read
+# 60.0 ps at TT against sign-off's 60 ps, and 67.7 ps at SS (run 023). Register
+# clock pins over 50 ps at SS, about 44 ps at TT by the ratio of 1.13 to 1.17
+# seen there, get a BUFx12 of their own on each net, halfway between the
+# driver and the far registers.
+set slew_target 50.0
+set slew_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set far [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] <= $slew_target} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend far [[$iterm getNet] getName] $iterm
+  }
+  if {![dict size $far]} break
+  dict for {net_name iterms} $far {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [location $driver] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [location $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {($driver_x + $sum_x / [llength $iterms]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $iterms]) / 2}]
+    set name clock_slew_buffer_$slew_buffers
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    incr slew_buffers
+  }
+  puts "cts: clock slew round $round, [llength [join [dict values $far]]] register clock pins over $slew_target ps at SS on [dict size $far] nets"
+  detailed_placement
+  global_connect
+  update_arrivals
+}
+
 # setup repair with the tree in place
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 -max_passes 4
 

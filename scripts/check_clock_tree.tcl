@@ -23,9 +23,13 @@ if {[file extension $design] eq ".def"} {
 set ::clock_tree_built 1
 constrain_design
 set_propagated_clock [all_clocks]
+if {"typical" ni $corners} {
+  error "check_clock_tree: the typical corner is not loaded (FLOW_CORNERS is $corners)"
+}
+# ASAP7 has one set of extraction rules, so TT reads the slow corner's SPEF.
 if {[info exists ::env(CHECK_SPEF_SLOW)]} {
-  foreach corner {slow fast} {
-    set spef $::env(CHECK_SPEF_[string toupper $corner])
+  foreach {corner view} {slow SLOW typical SLOW fast FAST} {
+    set spef $::env(CHECK_SPEF_$view)
     if {![file exists $spef]} {
       error "check_clock_tree: $spef does not exist"
     }
@@ -117,6 +121,42 @@ if {$limit ne ""} {
   }
 } else {
   puts "clock slew: the SDC sets no clock-path limit"
+}
+
+# Worst clock slew at each corner, at register and at macro clock pins. The
+# 200 pins with the highest slew over all corners are read corner by corner.
+set ranked {}
+foreach pin [all_registers -clock_pins] {
+  set kind [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? "macro" : "register"}]
+  lappend ranked [list [get_full_name $pin] [get_property $pin slew_max] $kind]
+}
+if {![llength $ranked]} {
+  lappend faults "no register clock pins"
+}
+foreach corner $corners {
+  foreach kind {register macro} {
+    dict set worst_slew $corner $kind [list 0 ""]
+  }
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 199] {
+  lassign $entry name overall kind
+  foreach corner $corners {
+    set line [sta::redirect_string_begin; report_slews -scenes $corner [get_pins $name]; sta::redirect_string_end]
+    set values [regexp -all -inline {[0-9.]+:([0-9.]+)} $line]
+    if {[llength $values] != 4} {
+      error "check_clock_tree: cannot read the slew of $name at $corner from '$line'"
+    }
+    set slew [tcl::mathfunc::max [lindex $values 1] [lindex $values 3]]
+    if {$slew > [lindex [dict get $worst_slew $corner $kind] 0]} {
+      dict set worst_slew $corner $kind [list $slew $name]
+    }
+  }
+}
+foreach corner $corners {
+  foreach kind {register macro} {
+    lassign [dict get $worst_slew $corner $kind] slew name
+    puts [format "clock slew at %s pins, %s: worst %.1f ps at %s" $kind $corner $slew $name]
+  }
 }
 
 # skew and insertion at both corners
