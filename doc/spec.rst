@@ -651,12 +651,17 @@ payload arrays of 361.2 um2 and eight buffer macros of 1,556.1 um2):
    width = sqrt(69,502 / 1.4) = 222.8 um, height = 311.9 um
 
 The clock tree and hold repair add about 3% of cells on top, which the
-placement figure leaves out. The layout keeps the 232 um by 324.8 um core
-(75,354 um2, die 236.3 um by 329.1 um with the 2.16 um margin), 46.1% at
-placement, because it was closed at that size and lies within the
-floorplan check's band of 40 to 60%. A core of 222.8 um by 311.9 um (die
-227.1 um by 316.2 um) is the outline that the rule gives, and the next
-floorplan change takes it.
+placement figure leaves out. From run 024 the layout takes this core of
+222.8 um by 311.9 um (die 227.1 um by 316.2 um, 71,820 um2 with the 2.16 um
+margin). Runs up to 023 used a core of 232 um by 324.8 um, 46.1% full at
+placement. The floorplan check holds the core to the derived size and
+placement utilization to 50% within 1.5 points.
+
+One RTL change came after the freeze. The tracker banks read their
+completion head's payload whenever the payload port is free instead of on
+the completion grant, because run 023's slack report had its worst path
+(-81.9 ps at SS) end at a payload array's enable through that grant (see
+Completion and wakeup). It adds no cells of note and no cycle.
 
 Data flows west to east, so the core is laid out in five columns. A macro
 column is the macro width plus a 2 um halo on each side, and the logic
