@@ -19,7 +19,10 @@ report_tns -digits 1
 
 # repair with routed wires, then reroute what moved
 global_route -start_incremental
-repair_design
+# Nets grow from their guides in detailed routing, and 13 pins still ended
+# over the 320 ps limit at SS after routing and two ECO rounds (run 023), so
+# slew and capacitance are repaired here with a margin of 20%.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 2 -allow_setup_violations -max_buffer_percent 5
