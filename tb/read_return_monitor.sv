@@ -375,8 +375,6 @@ module read_return_monitor (
       int  ready;
       int  waiting;
       bit  other_ahead;
-      ready = 0;
-      waiting = 0;
       foreach (landed_port[member][index]) begin
         if (landed_port[member][index] == 1'(port)) where[AT_MEMBER_INTERFACE]++;
       end
@@ -453,6 +451,9 @@ module read_return_monitor (
           decision = history_odd[(cycle - 2) % 4] ? int'((cycle - 3) % 4) : int'((cycle - 2) % 4);
           sample = int'((cycle - 2) % 4);
           if (!drs_pin[port] && !pin_last[port]) begin
+            // An idle pin cycle fed by a DRS decision would break the egress timing that
+            // this mapping assumes, so it is counted as unexplained.
+            if (history_reason[port][decision] == IDLE_REASONS) history_reason[port][decision] = IDLE_UNEXPLAINED;
             idle_cycles[port]++;
             idle_count[port][history_reason[port][decision]]++;
             foreach (where[port][location]) begin
