@@ -354,11 +354,71 @@ decoder or has an unsupported opcode frees its line when its NDR is queued.
 In the read-return buffer the phase is fixed. The egress reads A only in
 even cycles and B only in odd cycles, and a member's beat 0 is written to A
 only in odd cycles, waiting one cycle in the response skid buffer otherwise.
-The members together can return twice a port's bandwidth, so that wait
-costs no DRS slot. A line is taken when a member's first response beat for
+The plan was that the members together could return twice a port's
+bandwidth, so that wait would cost no DRS slot. Measured, they cannot, and
+the sustained read stream misses its target (see Read-return throughput
+below). A line is taken when a member's first response beat for
 the port arrives and freed when the egress has sent beat 1. A member
 response waits (``rsp_ready`` low) while its port's read-return buffer is
 full.
+
+Read-return throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's sustained read stream (``+test=workload``, members answering in
+random order after 2 to 6 cycles) returns 735 lines per 1,000 cycles
+against the 998 above. We counted every idle DRS cycle of the measured
+window (cycles 403 to 4402, seed 1) with the bench's read-return monitor
+(``tb/run_read_counts.sh``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Idle DRS cycles
+     - Port 0
+     - Port 1
+   * - Complete line in the buffer, its response still in the tracker
+     - 614
+     - 824
+   * - Only a line without beat 1 in the buffer
+     - 66
+     - 118
+   * - Buffer empty
+     - 160
+     - 332
+   * - NDR in the slot, or no DRS credit
+     - 0
+     - 0
+   * - Total idle (busy)
+     - 840 (3,160)
+     - 1,274 (2,726)
+
+The buffer never fills, so no member waits on it. It holds 1.5 and 1.2
+complete lines on average while its port idles. Each idle pair of cycles
+is a buffer write slot that no member asked for (420 and 636 of 2,000),
+because the phase rule gives each port exactly one write slot per line
+time, equal to its DRS rate, so a slot that goes unused is never made up.
+Slots go unused for two reasons. A member interface holds one line and
+takes the next only every four cycles, so the four members return at most
+one line per cycle, the two ports' combined rate. And a member offers only
+its oldest line, to that line's port, so when the members' oldest lines are
+all for one port, the other port's slot stays empty. Meanwhile 100 to 170
+ready lines per port wait at the members.
+
+Four structures were tried at bench level, none of which reached the
+target within the area that the frozen outline leaves. Two shared line
+slots per member gave 834, the plan's two-entry response skid 730, and
+three line slots per member with the busiest member served first 890 at
+about 2,300 more cells per member. The fourth attempt went at the counted
+cause. A three-beat response skid with the scheduler's grant seen a cycle
+earlier lets a member offer a line every two cycles, and gave 798 for
+529 um2 more cells after synthesis. A flop line per port in the read-return
+buffer, which a second member can fill in the same slot, gave 897 with the
+earlier grant but took 1,156 um2, above the 800 um2 that the outline
+leaves. Neither is in the design. Reaching the target needs member
+interfaces that offer their lines out of order, or write headroom in the
+read-return buffer beyond one slot per line time.
 
 M2S Req credits stand for the Req queue slots of a port. An RwD credit
 stands for an RwD header slot and a write buffer line together,
