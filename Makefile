@@ -29,6 +29,18 @@ xcheck:
 model:
 	model/murphi/run.sh build/model
 
+# Idle DRS cycles of the sustained read run by reason. The shifted window of
+# the case must make the script fail, since its count no longer gives the
+# bench's figure.
+.PHONY: read-counts read-counts-case
+read-counts:
+	READ_COUNTS_OUT=build/read_counts tb/run_read_counts.sh
+
+read-counts-case:
+	@if READ_COUNTS_OUT=build/read_counts_case tb/run_read_counts.sh $$(cat tests/cases/read_counts_shifted_window.args) \
+	  > build/read_counts_case.log 2>&1; then echo "read-counts-case: the shifted window passed"; exit 1; \
+	else echo "read-counts-case: failed as expected, $$(grep -m1 FAIL build/read_counts_case.log)"; fi
+
 # Every level from a clean checkout to GDS, then the project's own checks and the
 # sign-off run. Every check runs even after one has failed, and the target fails
 # if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.

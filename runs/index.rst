@@ -260,3 +260,13 @@ its record.
      - 0
      - \-
      - Second ECO round
+   * - 025
+     - 181cbdb
+     - bench: read-return counts and the fourth attempt (798, and 897 over the area budget)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14,191 (synthesis)
+     - Read-return counts and the fourth attempt
