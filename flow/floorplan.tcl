@@ -71,10 +71,14 @@ set write_buffers [macros_of fakeram7_64x256 write_buffer]
 if {[llength $read_buffers] != 4 || [llength $write_buffers] != 4} {
   error "expected four read-return and four write buffer macros, found $read_buffers and $write_buffers"
 }
+# Stacked macros stand one halo apart, since their pins all face one side and
+# nothing is placed between them. At the derived outline the corridor between
+# the tracker stacks was 82 um tall with two halos between macros, and global
+# routing overflowed at its ends on M4 (run 024); one halo makes it 97 um.
 set pair_rows [list \
   [expr {$core_top - $buffer_height}] \
-  [expr {$core_top - 2 * $buffer_height - 2 * $halo}] \
-  [expr {$core_y + $buffer_height + 2 * $halo}] \
+  [expr {$core_top - 2 * $buffer_height - $halo}] \
+  [expr {$core_y + $buffer_height + $halo}] \
   $core_y]
 foreach read $read_buffers write $write_buffers y $pair_rows {
   place_at $read [expr {$core_x + $read_column + $halo}] $y R0
@@ -93,8 +97,8 @@ if {[llength $tags] != [llength $payloads] || [llength $tags] % 2} {
   error "tag and payload arrays do not pair up: $tags $payloads"
 }
 set per_side [expr {[llength $tags] / 2}]
-set bank_height [expr {$tag_height + 2 * $halo + $payload_height}]
-set bank_pitch [expr {$bank_height + 2 * $halo}]
+set bank_height [expr {$tag_height + $halo + $payload_height}]
+set bank_pitch [expr {$bank_height + $halo}]
 set north_rows [expr {($per_side + 1) / 2}]
 set bank 0
 foreach tag $tags payload $payloads {
@@ -103,7 +107,7 @@ foreach tag $tags payload $payloads {
   if {$row < $north_rows} {
     set top [expr {$core_top - $row * $bank_pitch}]
   } else {
-    set top [expr {$core_y + ($per_side - $row) * $bank_pitch - 2 * $halo}]
+    set top [expr {$core_y + ($per_side - $row) * $bank_pitch - $halo}]
   }
   if {$side == 0} {
     set x [expr {$core_x + $tracker_column}]
