@@ -766,6 +766,12 @@ is open on M1 to M4 across all five columns. The west-east wires of both
 ports pass there. With the banks spread evenly instead, two of them stood in
 the open stretch of the buffer column, and global routing overflowed over a
 tag array (run 013: 956 overflowed edges, run 014 with the stacked banks: 14).
+Within a stack the macros stand one 2 um halo apart, since their pins all
+face the logic and nothing is placed between them. On the derived core this
+leaves an open middle of 97 um between the tracker stacks, which are the
+tallest (two banks of 51.6 um with their gaps). With two halos between
+macros it was 82 um, and global routing overflowed on M4 at its ends
+(run 024).
 
 CXL pins of port 0 are on the north half of the west edge and port 1 on the
 south half, each grouped by channel. Member pins are on the east edge in
