@@ -10,6 +10,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 include flow/backend.mk
 include flow/scan_sim.mk
+include flow/views.mk
 
 .PHONY: ci function early xcheck model signoff clean
 

@@ -9,41 +9,116 @@ supply, clock and time the block. The ports themselves are described in
 Hand-off views
 --------------
 
-``make backend`` builds every view from the repository into
-``build/backend/``. The technology script ``scripts/make_platform.py`` makes
-the seven-metal technology LEF from the installed kit at build time.
+``make views`` writes the hand-off views into ``build/views/`` from the
+final database of the back end, which it builds first if it is out of
+date. It then runs one check on each view and fails if any of them fails.
+The logs of the checks are kept in ``build/views/checks/``. The technology
+script ``scripts/make_platform.py`` makes the seven-metal technology LEF
+from the installed kit at build time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 34 52
 
-   * - File
-     - Contents
-   * - ``final.gds``
-     - Layout, with the standard cells merged from the kit. The three SRAM
-       macros have no layout in the kit and stay empty cells of their own
-       name, so the chip's stream-out must place the memory compiler's GDS
-       under them.
-   * - ``final.lef``
-     - Abstract with pins and obstructions on M1 to M7 only
-   * - ``final.v``
-     - Netlist with scan chains and clock tree, fill and tap cells included
-   * - ``final_slow.spef``, ``final_fast.spef``
-     - Extracted parasitics
-   * - ``foggia_brg_slow.lib``, ``foggia_brg_fast.lib``
-     - Timing models at SS (0.63 V, 100 C) and FF
-   * - ``final.sdc``
-     - Functional constraints as the flow read them
-   * - ``final.odb``
-     - OpenROAD database of the final layout
+   * - View
+     - File
+     - Check
+   * - Layout
+     - ``foggia_brg.gds``
+     - No shape on V7, M8, V8, M9 or V9 in any cell
+   * - Abstract
+     - ``foggia_brg.lef``
+     - Layers M1 to M7 only, size equal to the DEF die, the whole outline
+       obstructed on every metal, and every port exactly once with the
+       DEF's layer and shape
+   * - Netlist
+     - ``foggia_brg.v``
+     - Links in OpenSTA with the kit's Liberty and the macro views, with no
+       fill, decap or tap cell
+   * - Parasitics
+     - ``foggia_brg_slow.spef``, ``foggia_brg_fast.spef``
+     - One record for each net with two or more terminals, none twice, and
+       every driver with a load annotated
+   * - Timing model
+     - ``foggia_brg_slow.lib``, ``foggia_brg_fast.lib`` and their hold
+       views ``foggia_brg_slow_min.lib``, ``foggia_brg_fast_min.lib``
+     - Setup and hold slack at every port within 5 ps of the flat block
+   * - Constraints
+     - ``foggia_brg_func.sdc``, ``foggia_brg_shift.sdc``
+     - Read with the netlist and both parasitics files without a warning,
+       both clocks on their ports, and an external delay on every other
+       port unless a path exception times it
 
-Each Liberty model is written in an OpenROAD session of its own with only
-its corner loaded, because with both corners loaded the fast model took the
-slow clock-to-output and would hide hold misses at the top. The models are
-written from the SDC without its ``set_driving_cell`` line, so that the
-driver of the clock port is not counted into every arc. The macros have a
-typical view only, so every figure that passes through them is an
-estimate.
+The GDS is the stream-out of the back end. The three SRAM macros have no
+layout in the kit and stay empty cells of their own name, so the chip's
+stream-out must place the memory compiler's GDS under them. The abstract
+obstructs M1 to M7 over the whole die, because the block owns those tracks,
+and its pins lie on the die edge. The netlist contains the scan chains and
+the clock tree. Fill, decap and tap cells are left out, since they have no
+Liberty view and no signal pin.
+
+The kit has one set of extraction rules, so the slow and fast parasitics
+come from the same extraction and the corners differ in their cell
+libraries only. A net with one terminal has no wire and gets no record.
+Run 023 had 344 of them, mostly unused inputs and unused macro outputs.
+
+The constraints are written by OpenSTA from each mode's constraints on the
+final layout, after its parasitics have been read. Every port budget counts
+from the clock pin of the register whose arrival is nearest the mean of its
+clock (``-reference_pin``), so these files need the netlist. In functional
+mode the two resets have no input delay. They are timed by the crossing
+bound (``set_max_delay -ignore_clock_latency``) alone.
+
+Timing model
+~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in an OpenROAD session
+that loads its own corner only. With both corners loaded, the fast model
+takes the latest clock-to-output delay over both corners and would hide
+hold misses at the top. The models are written from the functional
+constraints without ``set_driving_cell`` and ``set_load``. With the driver, every arc would include the clock port's
+driver, and with the load, every clock-to-output table would count the
+output load twice (27 ps at SS in run 023).
+
+``write_timing_model`` writes the late clock-to-output delay only, and a
+Liberty arc has one delay for setup and hold. The hold view of each corner
+is therefore the same model with every clock-to-output table lowered by the
+difference between the late and the early arrival at that port. The chip
+must read it as the minimum library of the corner, for example::
+
+   read_liberty -corner fast -max foggia_brg_fast.lib
+   read_liberty -corner fast -min foggia_brg_fast_min.lib
+
+The model contains the setup and hold checks from every input to core_clk
+or fabric_clk, the clock-to-output delays as tables of output load, and the
+insertion delay of each clock. It leaves out:
+
+- the derates of the block's sign-off (5% on cells and wires, 10% on the
+  macros), which ``write_timing_model`` drops. The chip must derate the
+  model like its own cells or cover the difference in its margin.
+- the paths from register to register inside the block, which are signed
+  off on the flat block.
+- the crossing bound on the resets. The model gives them an ordinary setup
+  check against their clock, since it cannot hold a bound that ignores
+  clock latency, so the chip must keep the bound in its own constraints.
+- the inputs that drive nothing (ahb_hburst, ahb_hprot and the member
+  ``rsp_last`` inputs among them).
+- the input slew, since every check of an input is a single value taken
+  with an ideal edge at the port.
+- scan shift mode, because the model is written in functional mode.
+- a TT model.
+
+The macros have a typical view only, so every figure that passes through
+them is an estimate.
+
+The check times the flat block from the netlist and parasitics views, and
+the model in a top level of its own, from the same functional constraints.
+Both sides count the port budgets from the clock edge at the port, since
+the model has no register to refer to, and both leave out the derates. The
+worst setup and hold slack of every port is then compared. On run 023 the
+models matched the flat block on 3,859 ports within 1.6 ps at SS and
+1.5 ps at FF. The resets and the 40 inputs that drive nothing are not
+compared.
 
 Outline and pins
 ----------------
