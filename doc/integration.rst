@@ -12,9 +12,16 @@ Hand-off views
 ``make views`` writes the hand-off views into ``build/views/`` from the
 final database of the back end, which it builds first if it is out of
 date. It then runs one check on each view and fails if any of them fails.
-The logs of the checks are kept in ``build/views/checks/``. The technology
-script ``scripts/make_platform.py`` makes the seven-metal technology LEF
-from the installed kit at build time.
+The logs of the checks are kept in ``build/views/checks/``.
+
+The seven-metal technology is built from the installed kit by
+``scripts/make_platform.py``, which ``make flow-platform`` runs (by hand,
+``python3 scripts/make_platform.py --out build/platform`` with ``FLOW_HOME``
+set to the flow's root). It removes V7, M8, V8, M9, V9 and the pad layer from
+the kit's technology LEF, and their lines from the track, RC and routing
+settings and from the KLayout technology, so that nothing can be drawn
+above M7. It also writes the kit's Liberty uncompressed for synthesis.
+``scripts/check_platform.py`` then fails if any layer above M7 is left.
 
 .. list-table::
    :header-rows: 1
