@@ -42,15 +42,20 @@ read-counts-case:
 	  > build/read_counts_case.log 2>&1; then echo "read-counts-case: the shifted window passed"; exit 1; \
 	else echo "read-counts-case: failed as expected, $$(grep -m1 FAIL build/read_counts_case.log)"; fi
 
-# Every level from a clean checkout to GDS, then the project's own checks and the
-# sign-off run. Every check runs even after one has failed, and the target fails
-# if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS := backend-clock-check backend-final-clock-check backend-gds-check backend-layout-check scan-sim xcheck
+# Every level from a clean checkout to GDS, then the hand-off views, the
+# project's own checks and the sign-off run. The sign-off run goes alongside the
+# own checks, since it reads only the back end's files. Every check runs even
+# after one has failed, and the target fails if any did. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+OWN_CHECKS := backend-clock-check backend-final-clock-check backend-gds-check backend-layout-check scan-sim xcheck views
 
 signoff: flow-place backend-finish
+	mkdir -p build
 	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	wait $$run || failed="$$failed signoff"; \
+	tail -40 build/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
