@@ -21,6 +21,13 @@ set congestion_iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
+
+# The port budgets count from the registers' mean clock arrival, which the SDC
+# measures when it is read, so it is read again on the routed estimates as
+# sign-off reads it on extracted wires. Read before them, the reference stood
+# 16 ps late at SS and setup at the member response inputs read -68.2 ps
+# instead of -51.7 ps (run 024).
+read_sdc $::env(FLOW_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -40,6 +47,7 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 
 estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
