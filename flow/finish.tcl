@@ -4,36 +4,18 @@ set ::clock_tree_built 1
 set view $::env(FINISH_VIEW)
 set out $::env(STAGE_DIR)
 
-# Parasitics and the Liberty timing model are made in a session per corner,
-# because a session with both corners loaded gives the fast view the slow
-# delays. The model is written from the SDC without its set_driving_cell line,
-# since write_timing_model would count the input driver into every arc, the
-# clock port's too; the driver is applied again for the session's reports.
+# Parasitics and the timing reports, one corner a session, because a session
+# with both corners loaded gives the fast corner the slow delays. The Liberty
+# models are written by the hand-off views (flow/views.tcl).
 if {$view in {slow fast}} {
   read_db $::env(FINISH_DB)
-  set sdc_in [open $::env(FLOW_SDC)]
-  set model_sdc $out/model_$view.sdc
-  set sdc_out [open $model_sdc w]
-  set drivers {}
-  foreach line [split [read $sdc_in] \n] {
-    if {[string match {set_driving_cell *} [string trim $line]]} {
-      lappend drivers $line
-    } else {
-      puts $sdc_out $line
-    }
-  }
-  close $sdc_in
-  close $sdc_out
-  set ::env(FLOW_SDC) $model_sdc
   constrain_design
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $out/final_$view.spef
   read_spef -corner $view $out/final_$view.spef
-  read_sdc $model_sdc
+  read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  write_timing_model -scene $view -library_name foggia_brg_$view -cell_name foggia_brg $out/foggia_brg_$view.lib
-  foreach line $drivers { eval $line }
   report_checks -path_delay max -scenes $view -format end -group_path_count 5 -digits 1 > $out/final_setup_$view.txt
   report_checks -path_delay min -scenes $view -format end -group_path_count 5 -digits 1 > $out/final_hold_$view.txt
   exit
