@@ -109,6 +109,8 @@ $(PLACED_DIR)/placed.odb: $(FLOW_DIR)/place.odb
 
 # Checks after global placement, for CI. Both modes' constraints must match the
 # design; shift mode leaves out endpoints behind clock gates (see check_stage.tcl).
+# Global placement comes before the port and repair buffers, which add about
+# two points of utilization (47.8% to 49.8% in run 024), so its band starts lower.
 STAGE_CHECK = $(FLOW_SETTINGS) STAGE_DB=$(FLOW_DIR)/global_place.odb
 
 flow-checks: $(FLOW_DIR)/global_place.odb
@@ -119,7 +121,7 @@ flow-checks: $(FLOW_DIR)/global_place.odb
 	  openroad -no_init -exit scripts/check_stage.tcl \
 	  > $(FLOW_DIR)/check_shift.log 2>&1 || { tail -30 $(FLOW_DIR)/check_shift.log; exit 1; }
 	tail -1 $(FLOW_DIR)/check_shift.log
-	$(STAGE_CHECK) openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	$(STAGE_CHECK) UTILISATION_BAND="46.5 51.5" openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	tail -4 $(FLOW_DIR)/check_floorplan.log
 
