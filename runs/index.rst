@@ -270,3 +270,23 @@ its record.
      - \-
      - 14,191 (synthesis)
      - Read-return counts and the fourth attempt
+   * - 026
+     - 7d95b2b
+     - global route with stacked macros one halo apart
+     - -70.6
+     - -1.03
+     - -6.4
+     - 0
+     - \-
+     - \-
+     - Macro stacks one halo apart
+   * - 027
+     - \-
+     - ECO trials with an incremental route on run 022's database (not on main)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 57 (stopped)
+     - \-
+     - Incremental ECO trials
