@@ -82,13 +82,13 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.hash
 # Timing ECO on extracted parasitics: repairs and legalization with the other
 # cells held, then a detailed route of every net from its guides.
 $(BACKEND_DIR)/eco_placed.hash: FORCE $(BACKEND_DIR)/route.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/route.odb flow/eco.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+	@$(STAMP) $@ $(BACKEND_DIR)/route.odb flow/eco.tcl flow/routing_layers.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/eco_placed.odb: $(BACKEND_DIR)/eco_placed.hash
 	$(call backend_stage,eco)
 
 $(BACKEND_DIR)/eco_routed.hash: FORCE $(BACKEND_DIR)/eco_placed.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/eco_placed.odb flow/eco_route.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+	@$(STAMP) $@ $(BACKEND_DIR)/eco_placed.odb flow/eco_route.tcl flow/routing_layers.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/eco_routed.odb: $(BACKEND_DIR)/eco_routed.hash
 	$(call backend_stage,eco_route)
@@ -111,13 +111,13 @@ $(ECO2_DIR)/route.odb: $(BACKEND_DIR)/eco.odb
 	cp $< $@
 
 $(ECO2_DIR)/eco_placed.hash: FORCE $(ECO2_DIR)/route.odb
-	@$(STAMP) $@ $(ECO2_DIR)/route.odb flow/eco.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+	@$(STAMP) $@ $(ECO2_DIR)/route.odb flow/eco.tcl flow/routing_layers.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(ECO2_DIR)/eco_placed.odb: $(ECO2_DIR)/eco_placed.hash
 	$(call backend_stage,eco,_2,$(ECO2_SETTINGS))
 
 $(ECO2_DIR)/eco_routed.hash: FORCE $(ECO2_DIR)/eco_placed.odb
-	@$(STAMP) $@ $(ECO2_DIR)/eco_placed.odb flow/eco_route.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+	@$(STAMP) $@ $(ECO2_DIR)/eco_placed.odb flow/eco_route.tcl flow/routing_layers.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(ECO2_DIR)/eco_routed.odb: $(ECO2_DIR)/eco_routed.hash
 	$(call backend_stage,eco_route,_2,$(ECO2_SETTINGS))

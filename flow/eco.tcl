@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/common.tcl
 read_stage $::env(STAGE_DIR)/route.odb
-source $platform/fastroute.tcl
+source $::env(FLOW_SCRIPTS)/routing_layers.tcl
 source $::env(FLOW_SCRIPTS)/clock_arrival.tcl
 set_propagated_clock [all_clocks]
 set reports $::env(STAGE_DIR)/eco

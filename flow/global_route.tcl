@@ -3,14 +3,6 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/common.tcl
 read_stage $::env(STAGE_DIR)/cts.odb
 source $::env(FLOW_SCRIPTS)/routing_layers.tcl
-
-# M4 to M7 keep 10% of their tracks for the detailed router instead of the
-# platform's 25%. At the derived outline the wide west-east buses crowd the
-# corridor between the macro stacks, while M6 and M7 stayed under 25% used
-# (run 023). On run 024's clock tree database two overflow iterations left
-# 1,984 overflows at 25% and 791 at 10%, most of them on M4 at the corridor's
-# ends.
-set_global_routing_layer_adjustment M4-M7 0.10
 set_propagated_clock [all_clocks]
 set reports $::env(STAGE_DIR)/global_route
 file mkdir $reports
