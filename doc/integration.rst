@@ -130,7 +130,7 @@ compared.
 Outline and pins
 ----------------
 
-The die is 236.32 um wide and 329.12 um tall, with the core inset by
+The die is 227.12 um wide and 316.24 um tall (run 024), with the core inset by
 2.16 um on every side. The block has no I/O cells, and it owns the M1 to
 M7 tracks over its whole area. Pins lie on the die edge.
 
@@ -158,7 +158,8 @@ Clocks
 core_clk (1.111 ns) and fabric_clk (2.5 ns) are asynchronous to each
 other, and the block has its own tree for each. Both clocks must run during
 a reset, because the registers use the synchronized reset synchronously.
-The insertion delays below are those of the final layout of run 023 with
+The insertion delays below are those of the final layout of run 023, on
+the earlier 232 um core, with
 its extracted parasitics, from the clock port to the clock pins, rising
 edge.
 
@@ -229,7 +230,8 @@ Power
 -----
 
 VDD and VSS enter through bumps on a 40 um array for each rail, with the
-VSS array half a pitch off the VDD one, 48 bumps per rail. Each bump needs a
+VSS array half a pitch off the VDD one, 48 VDD and 40 VSS bumps on the
+derived outline. Each bump needs a
 pad of at least 16 um square joined to every M7 strap of its rail beneath
 it. The bump centres are those of ``signoff/foggia_brg.power.toml``, where
 each pad shows as its feed points along the straps. On the bench's workload
@@ -245,7 +247,10 @@ Not signed off
 --------------
 
 The block is not yet signed off. The open items, each with its figure, are
-listed in ``signoff/pending`` and summarized in the README. The chip team
-should expect setup misses of up to 82 ps into the tracker's payload arrays
-and the read-return buffers at SS, and 13 pins over the slew limit at SS,
-until they are closed. Hold is met at every corner.
+listed in ``signoff/pending`` and summarized in the README. The latest
+layout (run 024) is routed on the derived outline but has had no timing
+ECO, so it still misses setup by up to 86 ps into the read-return buffers,
+hold by up to 26 ps at the member response inputs, and the slew limit on
+tie nets. The power and IR figures above come from the earlier outline; on
+the derived outline the block draws 195.4 mW at TT (run 024), and its drop
+has not been measured yet.

@@ -260,6 +260,16 @@ its record.
      - 0
      - \-
      - Second ECO round
+   * - 024
+     - 658f9cc
+     - detailed route on the derived outline, sign-off checks before the ECO
+     - -85.5
+     - -17.6
+     - -26.3
+     - 0
+     - 0
+     - \-
+     - Derived outline through detailed route
    * - 025
      - 181cbdb
      - bench: read-return counts and the fourth attempt (798, and 897 over the area budget)

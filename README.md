@@ -7,96 +7,100 @@ banked tracker, and issues them to four DDR5 channel controllers. It is one
 flat block on ASAP7 with M8 and M9 removed, at 900 MHz, with 24 SRAM macros.
 The design is not signed off.
 
-![Routed layout of run 023 without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
+![Routed layout of run 024 without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the final DEF of
-run 023.
+The picture is drawn by `scripts/layout_picture.py` from the DEF of run
+024's routed database, before any ECO.
 
 ## Status
 
 The RTL is frozen at the commit that declares it (see "RTL freeze" in the
-specification): 17,540 um2 of standard cells and 17,211 um2 of macros after
-placement, which at 50% utilization and a 1.4 height-to-width ratio give a
-core of 222.8 um by 311.9 um (die 227.1 um by 316.2 um). The layout still uses
-the 232 um by 324.8 um core on which placement was closed.
+specification), with one change since: the tracker banks read their
+completion head's payload whenever the port is free, which took the worst
+setup path of run 023 out of the design. From run 024 the layout takes the
+outline derived at the freeze, a core of 222.8 um by 311.9 um (die 227.1 um
+by 316.2 um, 71,824 um2), 49.8% full at placement.
 
-The latest database is that of run 023 (commit 4845c20): run 019's routed
-design through two rounds of the timing ECO to the hand-off views. The last
-whole sign-off run, `make signoff` in run 021 on run 019's database (commit
-48627de), ended in SIGNOFF FAIL with routing, DRC, LVS and clocks failed and
-slack, electrical, IR and goals open. Its routing, DRC and LVS failures came
-from the ECO route writing its database after extraction, which dropped the
-router's patches, and its IR miss from one feed point a bump. Both are fixed,
-and the layout checks were then run on run 023 with `signoff run --only`.
-Figures name the run that made them; runs are recorded in `runs/`, and
-`signoff/pending` lists every miss with its figure.
+The latest database is that of run 024 (commit 658f9cc), routed with no
+violation but without the timing ECO, whose incremental global route ended
+congested and lost its routes twice. Its figures below come from
+`signoff run --only` and the project's checks on that routed database, so
+they show the layout before any ECO. Run 023 (commit 4845c20, the old
+outline) is the last database that went through both ECO rounds. No whole
+`make signoff` has run on the derived outline; the last one, run 021, ended
+in SIGNOFF FAIL. Figures name the run that made them; runs are recorded in
+`runs/`, and `signoff/pending` lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -81.9 ps, 18 of 46,700 endpoints (TNS -0.17 ns), into bank 1's payload array | run 023 sign-off slack check |
-| Hold, both modes | met at sign-off | met at SS, TT and FF | run 023 sign-off slack check |
-| Removal in the shift mode, output budgets | met | met | run 023 sign-off slack check |
-| Slew and capacitance | Liberty and SDC limits | slew: 13 pins over 320 ps at SS (worst 333 ps), none at TT and FF; capacitance met | run 023 sign-off electrical check |
-| Clock slew | sign-off's limit, 60 ps | 60.124 ps at TT at one fabric_clk register (missed) | run 021 sign-off clocks check, run 019's database |
-| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 38.2 to 51.8 ps on the final layout (33.9 ps after the tree on estimated wires) | run 023, `scripts/check_clock_tree.tcl` with the extracted SPEF |
-| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 19.7 ps at SS, estimated wires | run 014 clock tree stage |
-| Issue latency without contention | at most 7 cycles | 6 | run 021 sign-off bench check (`+test=latency`) |
-| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 021 sign-off bench check |
-| DRS lines per 1,000 cycles | at least 998 | 735 (missed) | run 021 sign-off goals check |
-| Bench, proofs, crossings | pass | bench 14 of 14, equiv and rtl 6 of 6 each, crossings 8 of 8, structure 7 of 7, sdc, constrained and exceptions pass | run 021 sign-off |
-| Gate-level runs of the final netlist | pass | 20 of 20 | run 023 sign-off gatesim check |
-| Line and branch coverage | 90% each | pass (two exclusions with reasons) | run 021 sign-off |
-| Mutants | 26 of 30 overall, 14 of 20 in control | pass (one survivor: a write buffer arbiter's reset order) | run 021 sign-off |
-| Four-state reset check | no unknown control output | pass | `make xcheck`, run 021 |
-| Standard cells | about 50,000 planned | 111,575 after synthesis; size check passes | run 021 sign-off |
-| Utilization | 50% | 48.7% of the core with 135,618 cells, fill left out | layout check, run 023 |
-| Grid share of M6 and M7 tracks | at most 30% | M6 26.2% (1,330 of 5,071 tracks), M7 26.6% (966 of 3,625) | layout check, run 023 |
-| SLVT share | at most 32% | 2.5% of 135,618 cells | layout check, run 023 |
-| No geometry above M7 | none | none in 1,690,492 shapes | GDS layer check, run 023 |
-| Scan shift through all 16 chains | every chain shifts | pass on the final netlist (16 chains over 1,671 cycles) | `make scan-sim`, run 023 |
-| Detailed routing | no violation | 0 after both ECO routes, 1.94 m of wire, no antenna violation; sign-off routing check passes | run 023 ECO route and sign-off routing check |
-| DRC | no class beyond a stock block's | pass | run 023 sign-off drc check |
-| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 023 sign-off lvs check |
-| Power | figure for the IR check | 196 mW at TT on the bench's workload | run 023 sign-off power check |
-| Static IR drop | within 3% per rail | VDD 2.3% (16.3 mV at bank 4's tag array), VSS 1.8%, each bump fed over its 16 um pad | run 023 sign-off ir check |
+| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -85.5 ps, 568 of 46,700 endpoints (TNS -17.6 ns), into read_buffer0's write data; run 023 after two ECO rounds: -81.9 ps, 18 endpoints | run 024 sign-off slack check, no ECO |
+| Hold, both modes | met at sign-off | -26.3 ps at FF, 596 endpoints at member 3's response inputs; run 023: met at every corner | run 024 sign-off slack check, no ECO |
+| Removal in the shift mode | met | -34.1 ps at SS into the core reset synchronizer; run 023: met | run 024 sign-off slack check, no ECO |
+| Slew and capacitance | Liberty and SDC limits | slew: 169 pins over 320 ps at SS, worst 9.6 ns on a tie net that the ECO splits; run 023: 13 pins | run 024 sign-off electrical check, no ECO |
+| Clock slew | sign-off's limit, 60 ps at TT | register clock pins at most 41.5 ps at TT (49.2 ps at SS); the sign-off clocks check missed it in run 021 (60.124 ps) | run 024, `scripts/check_clock_tree.tcl` with the extracted SPEF |
+| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 21.1 to 88.4 ps on the routed layout, nine macros under 35 ps (35.5 to 69.6 ps after the tree on estimated wires) | run 024, `scripts/check_clock_tree.tcl` |
+| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 21.9 ps at SS, estimated wires | run 024 clock tree stage |
+| Issue latency without contention | at most 7 cycles | 6 | sign-off bench check at 898b6b7 (`+test=latency`) |
+| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | sign-off bench check at 898b6b7 |
+| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | sign-off bench check at 898b6b7, run 025 |
+| Bench, coverage, mutants | pass | bench 14 of 14, coverage and mutants pass | CI at aec58fe |
+| Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 898b6b7 |
+| Standard cells | about 50,000 planned | 121,521 placed, 135,504 routed | run 024 layout check |
+| Utilization | 50% at placement | 49.8% placed, 52.7% routed (fill left out) | run 024 layout checks |
+| Die area | at most 71,900 um2 | 71,824 um2 | run 024 floorplan |
+| Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 024 layout check |
+| SLVT share | at most 32% | 1.7% of 135,504 cells | run 024 layout check |
+| No geometry above M7 | none | none in 1,685,158 shapes | run 024 GDS layer check |
+| Global and detailed routing | no overflow, no violation | global route 0 overflow after six iterations, detailed route 0 violations; sign-off routing check passes | run 024 |
+| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 024 sign-off lvs check |
+| Placement, grid, macros, parasitics, corners | pass | pass | run 024 sign-off checks |
+| Power | figure for the IR check | 195.4 mW at TT on the bench's workload | run 024 sign-off power check |
+| Static IR drop | within 3% per rail | not measured on the derived outline (run 023's old outline: VDD 2.3%, VSS 1.8%) | see `signoff/pending` |
 
 Open items are listed in `signoff/pending`. The read workload misses its
-target because the bench's members return ready responses in random order,
-so a member's line for one port blocks its lines for the other port while
-each read-return buffer only drains at its egress rate. Three structures were
-tried (`signoff/pending` gives their figures).
+target because the read-return buffers' fixed phase gives each port one
+write slot per line time, its DRS rate, and the members, which take a new
+line only every four cycles and offer only their oldest line, leave 21% and
+32% of those slots unused (counted with `make read-counts`, run 025). Four
+structures were tried; the best within the area that the outline leaves
+reached 798 lines per 1,000 cycles, and none entered the design.
 
 The timing ECO runs twice, each round on the routed and filled database of
-the one before. A round measures the macro branches on the routed wires and
+the one before. A round splits buffered tie nets, adds the reset delay cells
+and port input buffers, measures the macro branches on the routed wires and
 adds delay cells to those more than 45 ps ahead at FF, runs repair_design
-for slew on placement estimates, repairs setup and then hold, and puts HB1
-delay cells ahead of the hold endpoints that repair leaves. Every net is
-then routed again from its guides, the database is written before
-extraction, and a fill stage swaps the branch buffers of branches under
-38 ps to SLVT. Two rounds met hold and cut the slew misses from 429 pins
-to 13. Setup is still missed at bank 1's payload chip enable, which each
-round met on estimated wires and missed after the reroute, because a
-resized driver's net is estimated from the global route with far less wire
-than the detailed route gives it. The static IR drop came from feeding each
-bump into one M7 strap at one point. Fed over its 16 um pad, on every strap
-of its rail beneath it, the layout drops 2.3% and 1.8% (runs 020 and 023),
-and the integration notes require that pad of the chip's bump plan. The
-netlist is still about twice the planned size.
+for slew, repairs setup and then hold, and puts HB1 delay cells ahead of the
+hold endpoints that repair leaves. Every net is then routed again from its
+guides, the database is written before extraction, and a fill stage swaps
+the branch buffers of branches under 38 ps to SLVT. On run 019's database
+two rounds met hold and cut the slew misses from 429 pins to 13 (run 023).
+On run 024's database the first round stopped after its slew repair: the
+incremental global route ended congested and the estimate after it found no
+routes (EST-0005). An ECO that routes only the nets it touched was tried
+(run 027) and did not finish, so it is not in the flow.
+
+On run 024's routed layout the macro clocks no longer match the tree stage's
+estimate. The branch wires run on M4 and M5 as estimated, but the net from
+each branch buffer to its two macros is a leaf net for the global router
+and ran on M3, so the offsets at FF spread from 21 to 88 ps. The 88 ps of
+read_buffer0 cost its write data the 85.5 ps of setup in the table.
 
 Every own check was seen to fail on its bad input with `make check-cases`:
 the GDS layer check on an M8 shape, the clock tree check on a late macro and
-on a slew limit no pin meets, the floorplan check on six faults from
-`tests/cases/floorplan_faults.tcl` (SLVT share, grid share, utilization, a
-flop without scan, a scan enable off `scan_en`, a pin on the wrong edge) and
-the scan simulation on a cut chain. The issue latency is a bench figure that
-the sign-off command holds to its limit. Clock skew and insertion are
-reported by `scripts/check_clock_tree.tcl`, which fails only on the macro
-offset and a clock slew limit, since the specification sets no other bound
-on them. On the final layout of run 023 the GDS layer check, the clock tree
-check and the layout check of `scripts/check_floorplan.tcl` pass, and so
-does the scan shift simulation of its netlist. The clock tree check after
-the tree, on estimated wires, fails (bank 4's payload array 33.9 ps ahead at
-FF).
+on a slew limit no pin meets, the floorplan check on seven faults from
+`tests/cases/floorplan_faults.tcl` (SLVT share, grid share, utilization, an
+outline other than the derived one, run by hand with the same commands on
+run 024's placed database, a flop without scan, a scan enable off
+`scan_en`, a pin on the wrong edge) and the scan simulation on a cut chain.
+`make views-check-cases` shows each hand-off view check failing on its bad
+input, and `make read-counts-case` the read-return count on a shifted
+window. The floorplan check holds the core to the derived size and placement
+utilization to 48.5 to 51.5% (46.5 to 51.5% after global placement, 48.5 to
+56% on the routed layout, since buffers come later). Clock skew, insertion
+and the worst clock slew at SS, TT and FF are reported by
+`scripts/check_clock_tree.tcl`, which fails on the macro offset and on a
+clock slew limit that the SDC sets. The issue latency is a bench figure that
+the sign-off command holds to its limit.
 
 Known weaknesses of the tests: the bench's pair and waiter cases assume eight
 banks, its commit case allows 24 cycles for the request to cross (an estimate,
@@ -140,20 +144,23 @@ placed database and the four-state check. Other targets: `make flow-place`
 minutes), `make backend` (scan chains, clock tree, global and detailed
 routing, two rounds of the timing ECO on extracted parasitics, the hand-off
 views and the project's layout checks), `make backend-eco` (the back end
-through both ECO rounds), `make scan-sim` (the shift simulation of the final
+through both ECO rounds), `make views` (hand-off views and their checks),
+`make read-counts` (idle DRS cycles of the read workload by reason),
+`make scan-sim` (the shift simulation of the final
 netlist), `make check-cases` (every own check on its bad inputs, each
 expected to fail), `make power-sources` (rewrites the bump feed points in
 `signoff/foggia_brg.power.toml`) and `make signoff` (the whole back end, every
 own check and the sign-off run; it runs all of them even after a failure and
 then fails if any did).
 
-The hand-off views are in `build/backend/`: `final.gds`, `final.lef` (M1 to
-M7), `final.v`, `final_slow.spef` and `final_fast.spef`,
-`foggia_brg_slow.lib` and `foggia_brg_fast.lib` (timing models, one session
-per corner, written without the SDC's input driving cell), `final.sdc` (the
-functional constraints as the flow read them) and `final.odb`. The technology
-script is `scripts/make_platform.py`. The integration notes in `doc/` give
-the outline, pins, clock insertion, port budgets, scan and the bump pads
-that the chip must provide.
+The hand-off views are written by `make views` into `build/views/` from
+the final database: the GDS, a LEF abstract on M1 to M7, the netlist without
+fill and tap cells, slow and fast SPEF, Liberty models at SS and FF with
+their hold views (one session a corner, without the SDC's driving cell and
+load), and the hand-off SDC of both modes. Each view has its own check,
+and `make signoff` builds and checks them among the own checks. The
+technology script is `scripts/make_platform.py`. The integration notes in
+`doc/` give the outline, pins, clock insertion, port budgets, scan and the
+bump pads that the chip must provide.
 
 `build/` holds every output and is not committed.
