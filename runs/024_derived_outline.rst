@@ -84,8 +84,8 @@ Checks on the routed layout, without the ECO
      - 169 pins at SS, worst 9.6 ns on buffered tie nets
    * - port buffers (sign-off)
      - ``scan_in[0]`` meets logic without a buffer
-   * - lvs, routing, placement, grid, macros, parasitics, corners, power
-       (sign-off)
+   * - drc, lvs, routing, placement, grid, macros, parasitics, corners,
+       power (sign-off)
      - pass, power 195.4 mW
    * - ir (sign-off)
      - error: a VSS feed point of run 023's outline lies on no strap; the
@@ -122,7 +122,8 @@ the congestion warning, the estimator missed the routes to scan-enable pins
 of the tracker banks (EST-0026 on the buffered ``scan_en`` nets). The
 routed database therefore has no ECO, and its checks above stand for the
 state after detailed routing. Not run: the ECO, the second ECO round, the
-views, gatesim, drc, the clocks check (its audit had not finished when this
-record was written), and the function checks, which passed on the RTL of
-this run in CI (bench 14 of 14, coverage, mutants) and in the bench and
-model runs of this session.
+views and the clocks check (its audit had not finished when this record
+was written). The function checks that read the netlists passed on this
+run's synthesis and routed netlist: equiv 6 of 6, rtl 6 of 6, structure 7
+of 7, crossings 8 of 8, size, and gatesim 20 of 20. Bench, coverage and
+mutants passed on the same RTL in CI (commit aec58fe).

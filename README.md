@@ -44,6 +44,7 @@ in SIGNOFF FAIL. Figures name the run that made them; runs are recorded in
 | M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | sign-off bench check at 898b6b7 |
 | DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | sign-off bench check at 898b6b7, run 025 |
 | Bench, coverage, mutants | pass | bench 14 of 14, coverage and mutants pass | CI at aec58fe |
+| Proofs, crossings, gate-level runs | pass | equiv and rtl 6 of 6 each, structure 7 of 7, crossings 8 of 8, gatesim 20 of 20 on the routed netlist | run 024 sign-off checks |
 | Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 898b6b7 |
 | Standard cells | about 50,000 planned | 121,521 placed, 135,504 routed | run 024 layout check |
 | Utilization | 50% at placement | 49.8% placed, 52.7% routed (fill left out) | run 024 layout checks |
@@ -52,6 +53,7 @@ in SIGNOFF FAIL. Figures name the run that made them; runs are recorded in
 | SLVT share | at most 32% | 1.7% of 135,504 cells | run 024 layout check |
 | No geometry above M7 | none | none in 1,685,158 shapes | run 024 GDS layer check |
 | Global and detailed routing | no overflow, no violation | global route 0 overflow after six iterations, detailed route 0 violations; sign-off routing check passes | run 024 |
+| DRC | no class beyond a stock block's | pass | run 024 sign-off drc check |
 | LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 024 sign-off lvs check |
 | Placement, grid, macros, parasitics, corners | pass | pass | run 024 sign-off checks |
 | Power | figure for the IR check | 195.4 mW at TT on the bench's workload | run 024 sign-off power check |
