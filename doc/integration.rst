@@ -239,8 +239,9 @@ the block draws 195.8 mW at TT (run 020). The SRAM macros take 144.8 mW of
 it, their Liberty power plus the specification's full-load figures of 3, 2
 and 3 mW per tag, payload and buffer macro.
 
-The static drop inside the block is 2.3% on VDD and 1.8% on VSS with those
-pads (run 020). The chip's share of the drop budget is what is left of the
+The static drop inside the block is 1.75% on VDD and 1.73% on VSS with those
+pads on the derived outline (run 024; 2.3% and 1.8% on the earlier outline,
+run 020). The chip's share of the drop budget is what is left of the
 3% after these figures, since the drops of the levels add.
 
 Not signed off
@@ -251,6 +252,4 @@ listed in ``signoff/pending`` and summarized in the README. The latest
 layout (run 024) is routed on the derived outline but has had no timing
 ECO, so it still misses setup by up to 86 ps into the read-return buffers,
 hold by up to 26 ps at the member response inputs, and the slew limit on
-tie nets. The power and IR figures above come from the earlier outline; on
-the derived outline the block draws 195.4 mW at TT (run 024), and its drop
-has not been measured yet.
+tie nets. On the derived outline the block draws 195.4 mW at TT (run 024).

@@ -88,8 +88,9 @@ Checks on the routed layout, without the ECO
        power (sign-off)
      - pass, power 195.4 mW
    * - ir (sign-off)
-     - error: a VSS feed point of run 023's outline lies on no strap; the
-       feed points were made again for the derived outline
+     - first an error, since a VSS feed point of run 023's outline lies on
+       no strap; with the feed points made again for the derived outline
+       (commit d0ebd51): VDD 1.75% (12.3 mV), VSS 1.73%, pass
    * - GDS layers (own)
      - pass, 1,685,158 shapes, none above M7
    * - layout (own)

@@ -57,7 +57,7 @@ in SIGNOFF FAIL. Figures name the run that made them; runs are recorded in
 | LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 024 sign-off lvs check |
 | Placement, grid, macros, parasitics, corners | pass | pass | run 024 sign-off checks |
 | Power | figure for the IR check | 195.4 mW at TT on the bench's workload | run 024 sign-off power check |
-| Static IR drop | within 3% per rail | not measured on the derived outline (run 023's old outline: VDD 2.3%, VSS 1.8%) | see `signoff/pending` |
+| Static IR drop | within 3% per rail | VDD 1.75% (12.3 mV at bank 4's tag array), VSS 1.73%, with the feed points of the derived outline | run 024 sign-off ir check |
 
 Open items are listed in `signoff/pending`. The read workload misses its
 target because the read-return buffers' fixed phase gives each port one
