@@ -48,7 +48,7 @@ $(BACKEND_DIR)/scan_chains.odb: $(BACKEND_DIR)/scan_chains.hash
 
 # clock trees and hold repair
 $(BACKEND_DIR)/cts.hash: FORCE $(BACKEND_DIR)/scan_chains.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/scan_chains.odb flow/cts.tcl flow/routing_layers.tcl $(OPENROAD_COMMON) $(FLOW_SDC) $(SHIFT_SDC)
+	@$(STAMP) $@ $(BACKEND_DIR)/scan_chains.odb flow/cts.tcl flow/macro_branch.tcl flow/routing_layers.tcl $(OPENROAD_COMMON) $(FLOW_SDC) $(SHIFT_SDC)
 
 $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.hash
 	$(call backend_stage,cts)
@@ -82,7 +82,7 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.hash
 # Timing ECO on extracted parasitics: repairs and legalization with the other
 # cells held, then a detailed route of every net from its guides.
 $(BACKEND_DIR)/eco_placed.hash: FORCE $(BACKEND_DIR)/route.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/route.odb flow/eco.tcl flow/routing_layers.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+	@$(STAMP) $@ $(BACKEND_DIR)/route.odb flow/eco.tcl flow/routing_layers.tcl flow/clock_arrival.tcl flow/macro_branch.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/eco_placed.odb: $(BACKEND_DIR)/eco_placed.hash
 	$(call backend_stage,eco)
@@ -111,7 +111,7 @@ $(ECO2_DIR)/route.odb: $(BACKEND_DIR)/eco.odb
 	cp $< $@
 
 $(ECO2_DIR)/eco_placed.hash: FORCE $(ECO2_DIR)/route.odb
-	@$(STAMP) $@ $(ECO2_DIR)/route.odb flow/eco.tcl flow/routing_layers.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+	@$(STAMP) $@ $(ECO2_DIR)/route.odb flow/eco.tcl flow/routing_layers.tcl flow/clock_arrival.tcl flow/macro_branch.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(ECO2_DIR)/eco_placed.odb: $(ECO2_DIR)/eco_placed.hash
 	$(call backend_stage,eco,_2,$(ECO2_SETTINGS))

@@ -2,6 +2,7 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 read_stage $::env(STAGE_DIR)/scan_chains.odb
 source $::env(FLOW_SCRIPTS)/routing_layers.tcl
+source $::env(FLOW_SCRIPTS)/macro_branch.tcl
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/cts
 file mkdir $reports
@@ -118,23 +119,7 @@ proc location {iterm} {
 
 proc collect_taps {} {
   global taps
-  set taps {}
-  set queue [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match core_clk_macro_* [$inst getName]]} continue
-      set output [$inst findITerm Y]
-      set next [$output getNet]
-      if {$next eq "NULL"} continue
-      lappend queue $next
-      set time [rise_arrival [get_pins [$inst getName]/Y] fast min]
-      lappend taps [list $next $time {*}[location $output]]
-    }
-  }
+  set taps [tree_taps]
 }
 
 collect_taps
@@ -244,6 +229,7 @@ proc connect_tap {branch tap} {
   set input [[dict get $branch head] findITerm A]
   $input disconnect
   $input connect $net
+  lay_repeaters [dict get $branch index]
 }
 
 proc branch_offset {branch} {

@@ -4,6 +4,7 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 read_stage $::env(STAGE_DIR)/route.odb
 source $::env(FLOW_SCRIPTS)/routing_layers.tcl
 source $::env(FLOW_SCRIPTS)/clock_arrival.tcl
+source $::env(FLOW_SCRIPTS)/macro_branch.tcl
 set_propagated_clock [all_clocks]
 set reports $::env(STAGE_DIR)/eco
 file mkdir $reports
@@ -31,11 +32,14 @@ proc report_slack {file} {
   report_tns -digits 1 >> $file
 }
 
-# Repairs estimate the nets they change from the global route, and the SPEF
-# read afterwards stands for every other net.
+# Repairs estimate the nets they change from their placement, and the SPEF
+# read afterwards stands for every other net. The global router is left out
+# until the edits are done: on run 024's routed database its incremental mode
+# missed the routes to the buffered scan-enable pins (EST-0026), and after
+# repair_design its incremental route ended congested and dropped every
+# route, so the next estimate stopped (EST-0005).
 remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 # ECO_ROUTE_SPEF names an extraction of this same routed database to reuse.
 if {[info exists ::env(ECO_ROUTE_SPEF)]} {
   set route_spef $::env(ECO_ROUTE_SPEF)
@@ -168,27 +172,46 @@ global_connect
 
 # Macro branches
 # On routed wires some branches ended far from the window of the plan (FF offset
-# 35 ps at least, DR12): bank 4 and read_buffer0 about 85 and 68 ps ahead, and
-# write_buffer1 about 5 ps ahead. At SS an offset grows about 3.7 times, so
-# read_buffer0 at 58 ps still cost 34 ps of setup into its beat-0 array after the
-# ECO's route (run 018), and bank 0 at 50 ps cost 28 ps into its payload array
-# (run 019). A branch more than 45 ps ahead gets a BUFx2 in front of
-# its launch buffer, one at a time. A branch under 38 ps loses a delay cell if it
-# has one, and otherwise gets SLVT branch buffers after the ECO's detailed route.
+# 35 to 55 ps, DR12): in run 024 read_buffer0 88 ps ahead and bank 2 21 ps. At
+# SS an offset grows about 3.7 times, so read_buffer0 at 58 ps still cost 34 ps
+# of setup into its beat-0 array after the ECO's route (run 018). A branch more
+# than 45 ps ahead gets a BUFx2 in front of its launch buffer, one at a time. A
+# branch under 38 ps loses a delay cell if it has one, and otherwise moves to
+# an earlier tap net of the register tree, with its repeaters laid again. The
+# nets that change are estimated from their placement, since the SPEF of the
+# routed database has none of them.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set moved_cells {}
+
+proc estimate_nets {nets} {
+  foreach net [lsort -unique $nets] {
+    set timing_net [sta::find_net [$net getName]]
+    if {$timing_net eq "NULL" || $timing_net eq ""} {
+      error "eco: no timing net for [$net getName]"
+    }
+    est::estimate_parasitic_net $timing_net
+  }
+}
 
 # the first cell of a branch, behind any delay cells
 proc branch_head {index} {
+  lindex [branch_cells $index] end
+}
+
+# the launch buffer and the delay cells in front of it, from the launch up
+proc branch_cells {index} {
   set block [ord::get_db_block]
   set head [$block findInst core_clk_macro_launch_$index]
+  set cells [list $head]
   while 1 {
     set driver [[[$head findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     if {![string match core_clk_macro_delay_* [$inst getName]]} break
     set head $inst
+    lappend cells $head
   }
-  return $head
+  return $cells
 }
 
 proc add_branch_delay {index} {
@@ -209,6 +232,7 @@ proc add_branch_delay {index} {
   [$head findITerm A] connect $net
   [$delay findITerm Y] connect $net
   [$delay findITerm A] connect $tap_net
+  estimate_nets [list $net $tap_net]
   return $name
 }
 
@@ -219,7 +243,47 @@ proc remove_branch_delay {index} {
   }
   set name [$head getName]
   remove_buffers $name
+  estimate_nets [list [[[branch_head $index] findITerm A] getNet]]
   return $name
+}
+
+# Moves a branch to the nearest tap net whose FF arrival is up to 20 ps before
+# the head's input arrival less the deficit, and returns the net's name, or ""
+# where none is found.
+proc move_branch_tap {index deficit} {
+  set block [ord::get_db_block]
+  set cells [branch_cells $index]
+  set head [lindex $cells end]
+  set head_input [$head findITerm A]
+  set old_net [$head_input getNet]
+  set goal [expr {[rise_arrival [get_pins [$head getName]/A] fast min] - $deficit}]
+  lassign [$head getLocation] head_x head_y
+  set best ""
+  foreach tap [tree_taps] {
+    lassign $tap net time x y
+    if {$net eq $old_net || $time > $goal || $time < $goal - 20.0} continue
+    set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net $x $y]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best distance net x y
+  foreach cell $cells {
+    $cell setLocation $x $y
+    lappend ::moved_cells [$cell getName]
+  }
+  $head_input disconnect
+  $head_input connect $net
+  lay_repeaters $index
+  set changed [list $old_net $net]
+  foreach cell [concat $cells [branch_repeaters $index]] {
+    lappend changed [[$cell findITerm Y] getNet]
+  }
+  estimate_nets $changed
+  return [$net getName]
 }
 
 set branch_log [open $reports/macro_branches.txt w]
@@ -239,23 +303,80 @@ dict for {index members} [branch_macros] {
       puts $branch_log [format "  removed %s: %.1f ps" $name $offset]
     }
   }
+  for {set step 0} {$step < 3 && $offset < 38.0} {incr step} {
+    set name [move_branch_tap $index [expr {42.0 - $offset}]]
+    if {$name eq ""} {
+      puts $branch_log "  no earlier tap"
+      break
+    }
+    set offset [branch_offset $members]
+    puts $branch_log [format "  moved to %s with %d repeaters: %.1f ps" $name \
+      [llength [branch_repeaters $index]] $offset]
+  }
 }
 close $branch_log
 
 # Slew and capacitance
 # Run 019 had 429 pins over 320 ps at SS after routing, on long signal nets.
-# repair_design stops on global-route parasitics at a net whose guides miss a
-# pin (RSZ-0074), so it estimates the nets it changes from their placement,
-# while the SPEF stands for the others. The global route then takes in the
-# new buffers before timing repair goes back to global-route parasitics.
+# The repairs estimate the nets they change from their placement, while the
+# SPEF stands for the others.
 estimate_parasitics -placement
 read_corners $route_spef
 repair_design
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
-estimate_parasitics -global_routing
-read_corners $route_spef
 read_sdc $::env(FLOW_SDC)
+
+# Surplus hold cells
+# The tree and global route stages gave member response inputs three HB4
+# cells, about 90 ps each at SS, and after routing such a path failed setup
+# by 70 ps at SS while it kept 71.3 ps of hold slack at FF (runs 024 and 026).
+# On each endpoint failing setup at SS, the delay cell on its worst path
+# with the most FF delay goes, one at a time, while the endpoint's FF hold
+# slack less that delay stays at 15 ps or more. The net that remains is
+# estimated from its placement.
+proc fast_delay {inst} {
+  set input [rise_arrival [get_pins [$inst getName]/A] fast min]
+  set output [rise_arrival [get_pins [$inst getName]/Y] fast min]
+  if {$input eq "" || $output eq ""} {
+    return ""
+  }
+  return [expr {$output - $input}]
+}
+set surplus_removed 0
+set surplus_log [open $reports/surplus_hold_cells.txt w]
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  for {set step 0} {$step < 3} {incr step} {
+    set pin [get_pins $endpoint]
+    set setup_slack [get_property $pin slack_max]
+    set hold_slack [get_property $pin slack_min]
+    if {$setup_slack >= 0} break
+    set worst [lindex [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1] 0]
+    set choice ""
+    foreach point [get_property $worst points] {
+      set point_pin [get_property $point pin]
+      if {[$point_pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$point_pin instance]]
+      if {![regexp {^HB} [[$inst getMaster] getName]]} continue
+      set delay [fast_delay $inst]
+      if {$delay eq "" || $hold_slack - $delay < 15.0} continue
+      if {$choice eq "" || $delay > [lindex $choice 1]} {
+        set choice [list $inst $delay]
+      }
+    }
+    if {$choice eq ""} break
+    lassign $choice inst delay
+    set name [$inst getName]
+    remove_buffers $name
+    estimate_nets [list [[sta::sta_to_db_pin $pin] getNet]]
+    sta::worst_slack_cmd max
+    puts $surplus_log [format "%s: %s (%.1f ps at FF) removed, setup %.1f ps and hold %.1f ps before" \
+      $endpoint $name $delay $setup_slack $hold_slack]
+    incr surplus_removed
+  }
+}
+close $surplus_log
+puts "eco: $surplus_removed surplus hold cells removed"
+report_slack $reports/slack_surplus.txt
 
 # setup first, then hold with the hold buffers freed
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6 -skip_buffer_removal
@@ -316,12 +437,12 @@ global_connect
 puts "eco: [llength [lsort -unique $hold_endpoints]] hold endpoints left by the repair, $hold_cells delay cells added at [llength $hold_plan]"
 report_slack $reports/slack_repaired.txt
 
-# Cells that kept their master are held while the new and resized ones are
-# legalized, so that the others keep their places and their global routes.
+# Cells that kept their master and place are held while the new, moved and
+# resized ones are legalized, so that the others keep their places and their global routes.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] && $name ni $moved_cells
       && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -334,5 +455,23 @@ foreach inst $held {
 global_connect
 
 puts "eco: [llength $held] cells held"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+# Every net is routed again, first globally here and then in detail in the
+# next stage. The wires go first: the global router leaves out nets that have
+# wires, and on run 024's database it then routed only the 1,245 new nets, on
+# an empty grid. Routing only the changed nets was tried twice: with the other
+# nets' guides kept, track assignment laid new wires over the old ones (three
+# million markers), and without them the detailed router stopped with
+# DRT-1231 on a pin of an unchanged flop. Unlike the incremental mode, which
+# stopped on run 024's database, a full global route may rip up any net. It
+# must end without overflow.
+set destroyed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr destroyed
+}
+puts "eco: wires of $destroyed nets removed"
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 write_stage eco_placed

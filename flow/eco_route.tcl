@@ -6,20 +6,8 @@ set reports $::env(STAGE_DIR)/eco
 file mkdir $reports
 set block [ord::get_db_block]
 
-# Every net is routed again from its guides. Routing only the changed nets
-# was tried twice: with the other nets' guides kept, track assignment laid new
-# wires over the old ones (three million markers), and without them the router
-# stopped with DRT-1231 on a pin of an unchanged flop. The new and moved cells
-# have guides from the incremental global route, the others keep theirs.
-set destroyed 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  odb::dbWire_destroy $wire
-  incr destroyed
-}
-puts "eco: $destroyed nets routed again from their guides"
-
+# The ECO stage removed every wire and routed every net globally, so every
+# net is routed again from its guides.
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 
