@@ -343,8 +343,12 @@ proc fast_delay {inst} {
 }
 set surplus_removed 0
 set surplus_log [open $reports/surplus_hold_cells.txt w]
+# The endpoints are named first, since an edit leaves the found paths stale.
+set setup_endpoints {}
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
-  set endpoint [get_full_name [get_property $path endpoint]]
+  lappend setup_endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach endpoint [lsort -unique $setup_endpoints] {
   for {set step 0} {$step < 3} {incr step} {
     set pin [get_pins $endpoint]
     set setup_slack [get_property $pin slack_max]
