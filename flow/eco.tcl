@@ -291,27 +291,33 @@ dict for {index members} [branch_macros] {
   set offset [branch_offset $members]
   puts $branch_log [format "branch %d: %s at %.1f ps" $index \
     [join [lmap member $members {get_full_name [lindex $member 0]}] " "] $offset]
-  for {set step 0} {$step < 6 && $offset > 45.0} {incr step} {
-    set name [add_branch_delay $index]
-    set offset [branch_offset $members]
-    puts $branch_log [format "  added %s: %.1f ps" $name $offset]
-  }
-  if {$offset < 38.0} {
-    set name [remove_branch_delay $index]
-    if {$name ne ""} {
-      set offset [branch_offset $members]
-      puts $branch_log [format "  removed %s: %.1f ps" $name $offset]
-    }
-  }
-  for {set step 0} {$step < 3 && $offset < 38.0} {incr step} {
-    set name [move_branch_tap $index [expr {42.0 - $offset}]]
-    if {$name eq ""} {
-      puts $branch_log "  no earlier tap"
+  # A delay cell removed after one was added ends the branch's edits, since
+  # the two would alternate.
+  set added 0
+  for {set step 0} {$step < 10} {incr step} {
+    if {$offset > 45.0} {
+      set name [add_branch_delay $index]
+      set action added
+      set added 1
+    } elseif {$offset < 38.0 && [set name [remove_branch_delay $index]] ne ""} {
+      set action removed
+    } elseif {$offset < 38.0} {
+      set name [move_branch_tap $index [expr {42.0 - $offset}]]
+      if {$name eq ""} {
+        puts $branch_log "  no earlier tap"
+        break
+      }
+      set action moved
+    } else {
       break
     }
     set offset [branch_offset $members]
-    puts $branch_log [format "  moved to %s with %d repeaters: %.1f ps" $name \
-      [llength [branch_repeaters $index]] $offset]
+    if {$action eq "moved"} {
+      puts $branch_log [format "  moved to %s with %d repeaters: %.1f ps" $name [llength [branch_repeaters $index]] $offset]
+    } else {
+      puts $branch_log [format "  %s %s: %.1f ps" $action $name $offset]
+    }
+    if {$action eq "removed" && $added} break
   }
 }
 close $branch_log
