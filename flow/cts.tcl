@@ -330,7 +330,11 @@ adjust_branches 12
 # leaves them up to 100 ps off at SS, late on the far edges and early where a
 # gate's subtree is short. The driver of each of their clock nets (a leaf
 # buffer or a clock gate) moves to the tree net whose arrival makes up its
-# registers' mean offset. A tree net takes at most four such moves.
+# registers' mean offset. A tree net takes at most four such moves. Only nets
+# that drive no register qualify. The global router keeps a net with register
+# loads in the signal layers. Member 3's response gate, moved onto such a net,
+# sat behind a leaf stage of 99 ps at FF after routing, so its registers were
+# clocked 107 ps after the mean and failed hold at their inputs (run 024).
 set port_inputs [get_ports -filter "direction == input" {cxl* mem*}]
 set port_outputs [get_ports -filter "direction == output" {cxl* mem*}]
 set port_cells [concat \
@@ -373,7 +377,16 @@ proc tree_nets {} {
       set next [$output getNet]
       if {$next eq "NULL"} continue
       lappend queue $next
-      lappend found [list $next [slow_arrival [get_pins [$inst getName]/Y]] {*}[location $output]]
+      set leaf 0
+      foreach load [$next getITerms] {
+        if {[$load isInputSignal] && ![regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+          set leaf 1
+          break
+        }
+      }
+      if {!$leaf} {
+        lappend found [list $next [slow_arrival [get_pins [$inst getName]/Y]] {*}[location $output]]
+      }
     }
   }
   return $found
