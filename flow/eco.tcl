@@ -335,10 +335,14 @@ read_sdc $::env(FLOW_SDC)
 # The tree and global route stages gave member response inputs three HB4
 # cells, about 90 ps each at SS, and after routing such a path failed setup
 # by 70 ps at SS while it kept 71.3 ps of hold slack at FF (runs 024 and 026).
-# On each endpoint failing setup at SS, the delay cell on its worst path
-# with the most FF delay goes, one at a time, while the endpoint's FF hold
-# slack less that delay stays at 15 ps or more. The net that remains is
-# estimated from its placement.
+# Hold cells at a flop's output also delay its functional loads along with
+# the next flop's scan input (two HB4 cells, 181 ps at SS, ahead of
+# write_buffer0's chip enable in run 029's tree database). On each endpoint
+# failing setup at SS, the load that follows a delay cell on its worst path
+# moves to that cell's input, while the worst FF hold slack through the load
+# less the cell's delay stays at 15 ps or more. Loads that reach a scan input
+# or scan enable stay, because their shift paths are not timed here. A delay
+# cell left without loads goes.
 proc fast_delay {inst} {
   set input [rise_arrival [get_pins [$inst getName]/A] fast min]
   set output [rise_arrival [get_pins [$inst getName]/Y] fast min]
@@ -347,7 +351,36 @@ proc fast_delay {inst} {
   }
   return [expr {$output - $input}]
 }
-set surplus_removed 0
+
+proc reaches_scan {pin} {
+  foreach endpoint [get_fanout -from $pin -endpoints_only -flat] {
+    if {[regexp {/(SI|SE)$} [get_full_name $endpoint]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc input_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+# Removes delay cells without loads, walking back from net.
+proc remove_unloaded_delays {net} {
+  while {![llength [input_loads $net]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^HB} [[$inst getMaster] getName]]} break
+    set source [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    estimate_nets [list $source]
+    set net $source
+  }
+}
+
+set bypassed 0
 set surplus_log [open $reports/surplus_hold_cells.txt w]
 # The endpoints are named first, since an edit leaves the found paths stale.
 set setup_endpoints {}
@@ -355,37 +388,44 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2
   lappend setup_endpoints [get_full_name [get_property $path endpoint]]
 }
 foreach endpoint [lsort -unique $setup_endpoints] {
-  for {set step 0} {$step < 3} {incr step} {
-    set pin [get_pins $endpoint]
-    set setup_slack [get_property $pin slack_max]
-    set hold_slack [get_property $pin slack_min]
+  for {set step 0} {$step < 4} {incr step} {
+    set setup_slack [get_property [get_pins $endpoint] slack_max]
     if {$setup_slack >= 0} break
-    set worst [lindex [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1] 0]
+    set worst [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -endpoint_path_count 1] 0]
+    set pins [lmap point [get_property $worst points] {get_property $point pin}]
     set choice ""
-    foreach point [get_property $worst points] {
-      set point_pin [get_property $point pin]
-      if {[$point_pin is_top_level_port]} continue
-      set inst [sta::sta_to_db_inst [$point_pin instance]]
-      if {![regexp {^HB} [[$inst getMaster] getName]]} continue
-      set delay [fast_delay $inst]
-      if {$delay eq "" || $hold_slack - $delay < 15.0} continue
-      if {$choice eq "" || $delay > [lindex $choice 1]} {
-        set choice [list $inst $delay]
+    for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+      set output [lindex $pins $index]
+      if {[$output is_top_level_port]} continue
+      set cell [sta::sta_to_db_inst [$output instance]]
+      if {![regexp {^HB} [[$cell getMaster] getName]] || ![[sta::sta_to_db_pin $output] isOutputSignal]} continue
+      set load [lindex $pins [expr {$index + 1}]]
+      set delay [fast_delay $cell]
+      set hold_slack [get_property $load slack_min]
+      if {$delay eq "" || $hold_slack - $delay < 15.0 || [reaches_scan $load]} continue
+      if {$choice eq "" || $delay > [lindex $choice 2]} {
+        set choice [list $cell $load $delay $hold_slack]
       }
     }
     if {$choice eq ""} break
-    lassign $choice inst delay
-    set name [$inst getName]
-    remove_buffers $name
-    estimate_nets [list [[sta::sta_to_db_pin $pin] getNet]]
+    lassign $choice cell load delay hold_slack
+    set load_name [get_full_name $load]
+    set cell_name [$cell getName]
+    set iterm [sta::sta_to_db_pin $load]
+    set old_net [$iterm getNet]
+    set new_net [[$cell findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $new_net
+    estimate_nets [list $old_net $new_net]
+    remove_unloaded_delays $old_net
     sta::worst_slack_cmd max
-    puts $surplus_log [format "%s: %s (%.1f ps at FF) removed, setup %.1f ps and hold %.1f ps before" \
-      $endpoint $name $delay $setup_slack $hold_slack]
-    incr surplus_removed
+    puts $surplus_log [format "%s: %s moved ahead of %s (%.1f ps at FF), setup %.1f ps and hold through it %.1f ps before" \
+      $endpoint $load_name $cell_name $delay $setup_slack $hold_slack]
+    incr bypassed
   }
 }
 close $surplus_log
-puts "eco: $surplus_removed surplus hold cells removed"
+puts "eco: $bypassed loads moved ahead of surplus hold cells"
 report_slack $reports/slack_surplus.txt
 
 # setup first, then hold with the hold buffers freed
