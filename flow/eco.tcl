@@ -179,7 +179,11 @@ global_connect
 # branch under 38 ps loses a delay cell if it has one, and otherwise moves to
 # an earlier tap net of the register tree, with its repeaters laid again. The
 # nets that change are estimated from their placement, since the SPEF of the
-# routed database has none of them.
+# routed database has none of them. The tap nets keep their extracted
+# parasitics, since a new load sits beside the tap's driver. In run 028,
+# where the tap nets were estimated again as well, the edited branches came
+# out up to 21 ps from their estimates after the reroute, and the branches
+# left alone within 4.5 ps of their earlier figures.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set moved_cells {}
 
@@ -232,7 +236,7 @@ proc add_branch_delay {index} {
   [$head findITerm A] connect $net
   [$delay findITerm Y] connect $net
   [$delay findITerm A] connect $tap_net
-  estimate_nets [list $net $tap_net]
+  estimate_nets [list $net]
   return $name
 }
 
@@ -243,7 +247,6 @@ proc remove_branch_delay {index} {
   }
   set name [$head getName]
   remove_buffers $name
-  estimate_nets [list [[[branch_head $index] findITerm A] getNet]]
   return $name
 }
 
@@ -278,7 +281,7 @@ proc move_branch_tap {index deficit} {
   $head_input disconnect
   $head_input connect $net
   lay_repeaters $index
-  set changed [list $old_net $net]
+  set changed {}
   foreach cell [concat $cells [branch_repeaters $index]] {
     lappend changed [[$cell findITerm Y] getNet]
   }
