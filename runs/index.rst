@@ -300,3 +300,13 @@ its record.
      - 57 (stopped)
      - \-
      - Incremental ECO trials
+   * - 028
+     - a902f8d
+     - one ECO round with a full global reroute on run 024's database (not through make)
+     - -81.7
+     - -1.25
+     - -27.4
+     - 0
+     - 0
+     - \-
+     - ECO with a full global reroute on run 024's database
