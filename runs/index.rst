@@ -310,3 +310,13 @@ its record.
      - 0
      - \-
      - ECO with a full global reroute on run 024's database
+   * - 029
+     - de94803
+     - ``make signoff`` from an empty build folder, through the first ECO round (flow's own figures; the rest still running)
+     - -96.0
+     - -3.64
+     - -14.2
+     - 0
+     - 0
+     - \-
+     - ``make signoff`` on the derived outline

@@ -7,10 +7,10 @@ banked tracker, and issues them to four DDR5 channel controllers. It is one
 flat block on ASAP7 with M8 and M9 removed, at 900 MHz, with 24 SRAM macros.
 The design is not signed off.
 
-![Routed layout of run 024 without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
+![Routed layout of run 029 after its first ECO round, without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the DEF of run
-024's routed database, before any ECO.
+029's database after the first ECO round.
 
 ## Status
 
@@ -21,25 +21,25 @@ setup path of run 023 out of the design. From run 024 the layout takes the
 outline derived at the freeze, a core of 222.8 um by 311.9 um (die 227.1 um
 by 316.2 um, 71,824 um2), 49.8% full at placement.
 
-The latest database is that of run 024 (commit 658f9cc), routed with no
-violation but without the timing ECO, whose incremental global route ended
-congested and lost its routes twice. Its figures below come from
-`signoff run --only` and the project's checks on that routed database, so
-they show the layout before any ECO. Run 023 (commit 4845c20, the old
-outline) is the last database that went through both ECO rounds. No whole
-`make signoff` has run on the derived outline; the last one, run 021, ended
-in SIGNOFF FAIL. Figures name the run that made them; runs are recorded in
-`runs/`, and `signoff/pending` lists every miss with its figure.
+The latest database is that of run 029 (commit de94803), a `make signoff`
+from an empty build folder that had come through the first of its two ECO
+rounds, routed with no violation, when these figures were written. Its
+figures below are the flow's own reports on extracted parasitics, since the
+sign-off command had not yet run on it. The sign-off figures still come
+from run 024 (commit 658f9cc), the derived outline routed without any ECO.
+The last whole sign-off run, run 021 on the old outline, ended in SIGNOFF
+FAIL. Figures name the run that made them; runs are recorded in `runs/`,
+and `signoff/pending` lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -85.5 ps, 568 of 46,700 endpoints (TNS -17.6 ns), into read_buffer0's write data; run 023 after two ECO rounds: -81.9 ps, 18 endpoints | run 024 sign-off slack check, no ECO |
-| Hold, both modes | met at sign-off | -26.3 ps at FF, 596 endpoints at member 3's response inputs; run 023: met at every corner | run 024 sign-off slack check, no ECO |
+| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -96.0 ps (TNS -3.64 ns) after the first ECO round, into bank 7's tag array write data; run 024 before any ECO: -85.5 ps, 568 of 46,700 endpoints (TNS -17.6 ns) | run 029 fill stage report, extracted; run 024 sign-off slack check |
+| Hold, both modes | met at sign-off | -14.2 ps at FF after the first ECO round (functional mode); run 024 before any ECO: -26.3 ps, 596 endpoints at member 3's response inputs | run 029 fill stage report, extracted; run 024 sign-off slack check |
 | Removal in the shift mode | met | -34.1 ps at SS into the core reset synchronizer; run 023: met | run 024 sign-off slack check, no ECO |
 | Slew and capacitance | Liberty and SDC limits | slew: 169 pins over 320 ps at SS, worst 9.6 ns on a tie net that the ECO splits; run 023: 13 pins | run 024 sign-off electrical check, no ECO |
 | Clock slew | sign-off's limit, 60 ps at TT | register clock pins at most 41.5 ps at TT (49.2 ps at SS); the sign-off clocks check missed it in run 021 (60.124 ps) | run 024, `scripts/check_clock_tree.tcl` with the extracted SPEF |
-| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 21.1 to 88.4 ps on the routed layout, nine macros under 35 ps (35.5 to 69.6 ps after the tree on estimated wires) | run 024, `scripts/check_clock_tree.tcl` |
-| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 21.9 ps at SS, estimated wires | run 024 clock tree stage |
+| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 38.9 to 48.0 ps after the first ECO round (42.2 to 55.8 ps after the tree on estimated wires); run 024 before any ECO: 21.1 to 88.4 ps | run 029 fill stage report, extracted; run 024 `scripts/check_clock_tree.tcl` |
+| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 24.1 ps at SS, estimated wires | run 029 clock tree stage |
 | Issue latency without contention | at most 7 cycles | 6 | sign-off bench check at 898b6b7 (`+test=latency`) |
 | M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | sign-off bench check at 898b6b7 |
 | DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | sign-off bench check at 898b6b7, run 025 |
@@ -68,24 +68,27 @@ structures were tried; the best within the area that the outline leaves
 reached 798 lines per 1,000 cycles, and none entered the design.
 
 The timing ECO runs twice, each round on the routed and filled database of
-the one before. A round splits buffered tie nets, adds the reset delay cells
-and port input buffers, measures the macro branches on the routed wires and
-adds delay cells to those more than 45 ps ahead at FF, runs repair_design
-for slew, repairs setup and then hold, and puts HB1 delay cells ahead of the
-hold endpoints that repair leaves. Every net is then routed again from its
-guides, the database is written before extraction, and a fill stage swaps
-the branch buffers of branches under 38 ps to SLVT. On run 019's database
-two rounds met hold and cut the slew misses from 429 pins to 13 (run 023).
-On run 024's database the first round stopped after its slew repair: the
-incremental global route ended congested and the estimate after it found no
-routes (EST-0005). An ECO that routes only the nets it touched was tried
-(run 027) and did not finish, so it is not in the flow.
+the one before. A round times on the SPEF of the routed database, with
+placement estimates for the nets it changes. It splits buffered tie nets,
+adds the reset delay cells and port input buffers, and brings each macro
+branch to 38 to 45 ps ahead at FF with delay cells or a move to an earlier
+tap of the register tree. It then moves the loads of setup-failing paths
+ahead of hold cells that their hold slack does not need, runs repair_design
+for slew, repairs setup and then hold, and puts HB1 delay cells ahead of
+the hold endpoints that repair leaves. Every wire is then removed, every
+net is routed globally and in detail, the database is written before
+extraction, and a fill stage swaps the branch buffers of branches under
+38 ps to SLVT. The earlier ECO, which timed on an incremental global route,
+stopped on run 024's database (EST-0005). With the full reroute, one round
+on that database took TNS at SS from -17.6 to -1.25 ns (run 028).
 
-On run 024's routed layout the macro clocks no longer match the tree stage's
-estimate. The branch wires run on M4 and M5 as estimated, but the net from
-each branch buffer to its two macros is a leaf net for the global router
-and ran on M3, so the offsets at FF spread from 21 to 88 ps. The 88 ps of
-read_buffer0 cost its write data the 85.5 ps of setup in the table.
+The macro branch wires carry BUFx12 repeaters at most 50 um apart, and the
+clock tree stage moves port registers' clock drivers only onto tree nets
+without register loads, which the global router keeps on M4 and M5 as the
+stages estimate them. On run 024's routed layout, without either, the macro
+offsets at FF spread from 21 to 88 ps, and member 3's response registers
+were clocked 107 ps after the mean. On run 029's they spread from 34.9 to
+61.7 ps before its ECO.
 
 Every own check was seen to fail on its bad input with `make check-cases`:
 the GDS layer check on an M8 shape, the clock tree check on a late macro and
