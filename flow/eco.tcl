@@ -240,13 +240,29 @@ proc add_branch_delay {index} {
   return $name
 }
 
+# The delay cell is taken out through the database, since remove_buffers
+# stopped with EST-0104 (inconsistent parasitics state) after the other
+# branch edits in the second round of run 029.
 proc remove_branch_delay {index} {
   set head [branch_head $index]
   if {![string match core_clk_macro_delay_* [$head getName]]} {
     return ""
   }
   set name [$head getName]
-  remove_buffers $name
+  set source [[$head findITerm A] getNet]
+  set output [[$head findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $output
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL" && [string match core_clk_macro_delay_* [[$driver getInst] getName]]} {
+    estimate_nets [list $source]
+  }
   return $name
 }
 
