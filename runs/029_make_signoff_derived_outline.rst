@@ -9,12 +9,13 @@ commit of main:
 - in the clock tree stage, for commit 3dce86d (port register moves onto
   nets without register loads), so the tree stage ran again from the scan
   chain database of the first start,
-- after the detailed route, to go on with 14 threads (commit de94803).
+- after the detailed route, to go on with 14 threads (commit de94803),
+- after the second ECO round stopped, for commit d0daeec.
 
 Between the stages that ran, the later commits changed only the ECO's
 scripts (``flow/eco.tcl`` and ``flow/eco_route.tcl``). Every stage's inputs
-are hashed, so each stage that was kept has the inputs it would have at
-commit de94803, and the build is that of a clean checkout of de94803.
+are hashed, so each stage that was kept has the inputs it would have at the
+latest of those commits, and the build is that of a clean checkout of it.
 
 Clock tree
 ----------
@@ -130,6 +131,12 @@ full reroute, where run 028's edited branches missed by up to 21 ps. Bank
 tap in this round (34.9 to 42.4 ps ahead at FF), so the paths into the
 array have less time than before. The second round works on it.
 
-Not yet run when this record was written: the second ECO round, finish, the
-views, the project's own checks and the sign-off command. They continue in
-the same build folder.
+The second round stopped in its branch step with EST-0104 (inconsistent
+parasitics state) from remove_buffers, which took out a delay cell after the
+other branch edits. Commit d0daeec takes such a cell out through the
+database instead. Since that changes the ECO script, ``make`` runs the
+first round again at d0daeec, so the first round's figures above, made at
+de94803, will be replaced by those of the rerun. Not yet run when this
+record was written: both ECO rounds at d0daeec, finish, the views, the
+project's own checks and the sign-off command. They continue in the same
+build folder.
