@@ -134,9 +134,10 @@ array have less time than before. The second round works on it.
 The second round stopped in its branch step with EST-0104 (inconsistent
 parasitics state) from remove_buffers, which took out a delay cell after the
 other branch edits. Commit d0daeec takes such a cell out through the
-database instead. Since that changes the ECO script, ``make`` runs the
-first round again at d0daeec, so the first round's figures above, made at
-de94803, will be replaced by those of the rerun. Not yet run when this
-record was written: both ECO rounds at d0daeec, finish, the views, the
+database instead. Since that changes the ECO script, ``make`` ran the
+first round's ECO stage again at d0daeec. Its database came out identical
+to the one made at de94803, so the route and fill stages were kept and the
+first round's figures above stand for d0daeec. Not yet run when this record
+was written: the second ECO round at d0daeec, finish, the views, the
 project's own checks and the sign-off command. They continue in the same
 build folder.

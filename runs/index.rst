@@ -312,7 +312,7 @@ its record.
      - ECO with a full global reroute on run 024's database
    * - 029
      - de94803
-     - ``make signoff`` from an empty build folder, through the first ECO round at de94803 (flow's own figures); continuing at d0daeec
+     - ``make signoff`` from an empty build folder, through the first ECO round (flow's own figures); the second round running at d0daeec
      - -96.0
      - -3.64
      - -14.2
