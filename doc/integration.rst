@@ -67,7 +67,7 @@ Liberty view and no signal pin.
 The kit has one set of extraction rules, so the slow and fast parasitics
 come from the same extraction and the corners differ in their cell
 libraries only. A net with one terminal has no wire and gets no record.
-Run 023 had 344 of them, mostly unused inputs and unused macro outputs.
+Run 030 has 344 of them, mostly unused inputs and unused macro outputs.
 
 The constraints are written by OpenSTA from each mode's constraints on the
 final layout, after its parasitics have been read. Every port budget counts
@@ -85,7 +85,7 @@ takes the latest clock-to-output delay over both corners and would hide
 hold misses at the top. The models are written from the functional
 constraints without ``set_driving_cell`` and ``set_load``. With the driver, every arc would include the clock port's
 driver, and with the load, every clock-to-output table would count the
-output load twice (27 ps at SS in run 023).
+output load twice (27 ps at SS in run 023, the last run that measured it).
 
 ``write_timing_model`` writes the late clock-to-output delay only, and a
 Liberty arc has one delay for setup and hold. The hold view of each corner
@@ -122,15 +122,15 @@ The check times the flat block from the netlist and parasitics views, and
 the model in a top level of its own, from the same functional constraints.
 Both sides count the port budgets from the clock edge at the port, since
 the model has no register to refer to, and both leave out the derates. The
-worst setup and hold slack of every port is then compared. On run 023 the
-models matched the flat block on 3,859 ports within 1.6 ps at SS and
-1.5 ps at FF. The resets and the 40 inputs that drive nothing are not
+worst setup and hold slack of every port is then compared. On run 030 the
+models matched the flat block on 3,859 ports within 1.5 ps at SS and
+1.4 ps at FF. The resets and the 40 inputs that drive nothing are not
 compared.
 
 Outline and pins
 ----------------
 
-The die is 227.12 um wide and 316.24 um tall (run 024), with the core inset by
+The die is 227.12 um wide and 316.24 um tall (run 030), with the core inset by
 2.16 um on every side. The block has no I/O cells, and it owns the M1 to
 M7 tracks over its whole area. Pins lie on the die edge.
 
@@ -158,8 +158,7 @@ Clocks
 core_clk (1.111 ns) and fabric_clk (2.5 ns) are asynchronous to each
 other, and the block has its own tree for each. Both clocks must run during
 a reset, because the registers use the synchronized reset synchronously.
-The insertion delays below are those of the final layout of run 023, on
-the earlier 232 um core, with
+The insertion delays below are those of the final layout of run 030, with
 its extracted parasitics, from the clock port to the clock pins, rising
 edge.
 
@@ -172,16 +171,16 @@ edge.
      - SS (ps)
      - Registers that feed the macros, average
    * - core_clk
-     - 227 to 364
-     - 325 to 566
-     - 275 ps at FF, 488 ps at SS
+     - 220 to 388
+     - 327 to 593
+     - 274 ps at FF, 497 ps at SS
    * - fabric_clk
-     - 62 to 101
-     - 97 to 157
+     - 66 to 87
+     - 110 to 141
      -
 
-The macros are clocked from an earlier branch of core_clk, 38 to 52 ps
-ahead of the registers that feed them at FF. That offset is inside the
+The macros are clocked from an earlier branch of core_clk, 38 to 66 ps
+ahead of the registers that feed them at FF (82 to 148 ps at SS). That offset is inside the
 block, and the chip does not see it.
 
 Port timing
@@ -249,7 +248,8 @@ Not signed off
 
 The block is not yet signed off. The open items, each with its figure, are
 listed in ``signoff/pending`` and summarized in the README. The latest
-layout (run 024) is routed on the derived outline but has had no timing
-ECO, so it still misses setup by up to 86 ps into the read-return buffers,
-hold by up to 26 ps at the member response inputs, and the slew limit on
-tie nets. On the derived outline the block draws 195.4 mW at TT (run 024).
+layout (run 030) is routed on the derived outline through both timing ECO
+rounds. On the flow's extracted reports it still misses setup by up to
+46 ps (TNS 2.70 ns), worst into read_buffer0's write data, and hold by up to
+19 ps at the member response inputs. On the derived outline the block draws
+195.4 mW at TT (run 024).

@@ -139,5 +139,6 @@ first round's ECO stage again at d0daeec. Its database came out identical
 to the one made at de94803, so the route and fill stages were kept and the
 first round's figures above stand for d0daeec. Not yet run when this record
 was written: the second ECO round at d0daeec, finish, the views, the
-project's own checks and the sign-off command. They continue in the same
-build folder.
+project's own checks and the sign-off command. The machine stopped during
+the second round's detailed route, and its build folder was lost. Run 030
+made the whole ``make signoff`` again from an empty build folder.

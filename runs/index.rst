@@ -312,7 +312,7 @@ its record.
      - ECO with a full global reroute on run 024's database
    * - 029
      - de94803
-     - ``make signoff`` from an empty build folder, through the first ECO round (flow's own figures); the second round running at d0daeec
+     - ``make signoff`` from an empty build folder, through the first ECO round (flow's own figures); stopped in the second round
      - -96.0
      - -3.64
      - -14.2
@@ -320,3 +320,13 @@ its record.
      - 0
      - \-
      - ``make signoff`` on the derived outline
+   * - 030
+     - 59c4adb
+     - ``make signoff`` from an empty build folder through both ECO rounds, own checks and views (flow's own figures)
+     - -45.8
+     - -2.70
+     - -19.2
+     - 0
+     - 0
+     - \-
+     - ``make signoff`` through both ECO rounds

@@ -7,10 +7,10 @@ banked tracker, and issues them to four DDR5 channel controllers. It is one
 flat block on ASAP7 with M8 and M9 removed, at 900 MHz, with 24 SRAM macros.
 The design is not signed off.
 
-![Routed layout of run 029 after its first ECO round, without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
+![Routed layout of run 030 after both ECO rounds, without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the DEF of run
-029's database after the first ECO round.
+030's final database.
 
 ## Status
 
@@ -21,41 +21,45 @@ setup path of run 023 out of the design. From run 024 the layout takes the
 outline derived at the freeze, a core of 222.8 um by 311.9 um (die 227.1 um
 by 316.2 um, 71,824 um2), 49.8% full at placement.
 
-The latest database is that of run 029 (commit de94803), a `make signoff`
-from an empty build folder that had come through the first of its two ECO
-rounds, routed with no violation, when these figures were written. Its
-figures below are the flow's own reports on extracted parasitics, since the
-sign-off command had not yet run on it. The sign-off figures still come
-from run 024 (commit 658f9cc), the derived outline routed without any ECO.
+The latest database is that of run 030 (commit 59c4adb), a `make signoff`
+from an empty build folder through both ECO rounds, routed with no
+violation. Its figures below come from the sign-off command's checks that
+had finished when they were written (function, DRC, LVS, power, slack,
+electrical, parasitics, corners and placement) and from the project's own
+checks. Figures of the checks still running then (clocks, routing, IR and
+goals) come from run 024 (commit 658f9cc), the derived outline routed
+without any ECO, and say so.
 The last whole sign-off run, run 021 on the old outline, ended in SIGNOFF
 FAIL. Figures name the run that made them; runs are recorded in `runs/`,
 and `signoff/pending` lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -96.0 ps (TNS -3.64 ns) after the first ECO round, into bank 7's tag array write data; run 024 before any ECO: -85.5 ps, 568 of 46,700 endpoints (TNS -17.6 ns) | run 029 fill stage report, extracted; run 024 sign-off slack check |
-| Hold, both modes | met at sign-off | -14.2 ps at FF after the first ECO round (functional mode); run 024 before any ECO: -26.3 ps, 596 endpoints at member 3's response inputs | run 029 fill stage report, extracted; run 024 sign-off slack check |
-| Removal in the shift mode | met | -34.1 ps at SS into the core reset synchronizer; run 023: met | run 024 sign-off slack check, no ECO |
-| Slew and capacitance | Liberty and SDC limits | slew: 169 pins over 320 ps at SS, worst 9.6 ns on a tie net that the ECO splits; run 023: 13 pins | run 024 sign-off electrical check, no ECO |
-| Clock slew | sign-off's limit, 60 ps at TT | register clock pins at most 41.5 ps at TT (49.2 ps at SS); the sign-off clocks check missed it in run 021 (60.124 ps) | run 024, `scripts/check_clock_tree.tcl` with the extracted SPEF |
-| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 38.9 to 48.0 ps after the first ECO round (42.2 to 55.8 ps after the tree on estimated wires); run 024 before any ECO: 21.1 to 88.4 ps | run 029 fill stage report, extracted; run 024 `scripts/check_clock_tree.tcl` |
-| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 24.1 ps at SS, estimated wires | run 029 clock tree stage |
+| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -45.8 ps, 208 of 46,700 endpoints (TNS -2.70 ns), into read_buffer0's beat-0 write data | run 030 sign-off slack check |
+| Hold, both modes | met at sign-off | -19.2 ps at FF, 273 of 46,698 endpoints, worst at member 3's error input; -5.1 ps at TT on three scan paths | run 030 sign-off slack check |
+| Removal in the shift mode | met | -4.9 ps at SS into the fabric reset synchronizer (2 endpoints) | run 030 sign-off slack check |
+| Slew and capacitance | Liberty and SDC limits | slew: 59 pins over 320 ps at SS, worst 594 ps; capacitance: one pin at FF, 23.13 fF against 23.04 fF | run 030 sign-off electrical check |
+| Clock slew | sign-off's limit, 60 ps at TT | register clock pins at most 37.2 ps at TT (46.0 ps at SS), macro clock pins 74.0 ps at TT (93.0 ps at SS, bank 2's payload array); the sign-off clocks check missed it in run 021 (60.124 ps) | run 030, `scripts/check_clock_tree.tcl` with the extracted SPEF |
+| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 37.7 to 65.8 ps on the final layout (81.6 to 147.5 ps at SS); 42.2 to 55.8 ps after the tree on estimated wires | run 030 `scripts/check_clock_tree.tcl`, extracted |
+| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 24.1 ps at SS, estimated wires | run 030 clock tree stage |
 | Issue latency without contention | at most 7 cycles | 6 | sign-off bench check at 898b6b7 (`+test=latency`) |
 | M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | sign-off bench check at 898b6b7 |
 | DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | sign-off bench check at 898b6b7, run 025 |
-| Bench, coverage, mutants | pass | bench 14 of 14, coverage and mutants pass | CI at aec58fe |
-| Proofs, crossings, gate-level runs | pass | equiv and rtl 6 of 6 each, structure 7 of 7, crossings 8 of 8, gatesim 20 of 20 on the routed netlist | run 024 sign-off checks |
+| Bench, coverage, mutants | pass | bench 14 of 14, coverage 5 of 5, mutants 5 of 5 | run 030 sign-off checks |
+| Proofs, crossings, gate-level runs | pass | equiv and rtl 6 of 6 each, structure 7 of 7, crossings 8 of 8, gatesim 20 of 20 on the routed netlist | run 030 sign-off checks |
 | Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 898b6b7 |
-| Standard cells | about 50,000 planned | 121,521 placed, 135,504 routed | run 024 layout check |
-| Utilization | 50% at placement | 49.8% placed, 52.7% routed (fill left out) | run 024 layout checks |
+| Standard cells | about 50,000 planned | 121,452 placed, 137,018 after both ECO rounds | run 030 placement and layout check |
+| Utilization | 50% at placement | 50% placed, 52.9% after both ECO rounds (fill left out) | run 030 placement and layout check |
+| SLVT share | at most 32% | 1.7% of 137,018 cells | run 030 layout check |
 | Die area | at most 71,900 um2 | 71,824 um2 | run 024 floorplan |
-| Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 024 layout check |
-| SLVT share | at most 32% | 1.7% of 135,504 cells | run 024 layout check |
-| No geometry above M7 | none | none in 1,685,158 shapes | run 024 GDS layer check |
-| Global and detailed routing | no overflow, no violation | global route 0 overflow after six iterations, detailed route 0 violations; sign-off routing check passes | run 024 |
-| DRC | no class beyond a stock block's | pass | run 024 sign-off drc check |
-| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 024 sign-off lvs check |
-| Placement, grid, macros, parasitics, corners | pass | pass | run 024 sign-off checks |
+| Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 030 layout check |
+| No geometry above M7 | none | none in 1,688,434 shapes | run 030 GDS layer check |
+| Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations at the route and after each ECO round (run 030); sign-off routing check passes on run 024 | runs 030 and 024 |
+| DRC | no class beyond a stock block's | pass | run 030 sign-off drc check |
+| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 030 sign-off lvs check |
+| Placement, grid, parasitics, corners | pass | pass | run 030 sign-off checks |
+| Macros | pass | pass | run 024 sign-off macros check |
+| Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.5 ps setup and -1.4 ps hold of the flat block at SS and FF (tolerance 5 ps) | run 030 `make views` |
 | Power | figure for the IR check | 195.4 mW at TT on the bench's workload | run 024 sign-off power check |
 | Static IR drop | within 3% per rail | VDD 1.75% (12.3 mV at bank 4's tag array), VSS 1.73%, with the feed points of the derived outline | run 024 sign-off ir check |
 
