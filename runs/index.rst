@@ -330,3 +330,13 @@ its record.
      - 0
      - \-
      - ``make signoff`` through both ECO rounds
+   * - 031
+     - 7c7ab0c
+     - trial ECO round 3 on run 030's database with the global route guides kept (not on main)
+     - -37.1
+     - -0.93
+     - -7.6
+     - 0
+     - 0
+     - \-
+     - Third ECO round with the global route guides kept
