@@ -71,6 +71,16 @@ line only every four cycles and offer only their oldest line, leave 21% and
 structures were tried; the best within the area that the outline leaves
 reached 798 lines per 1,000 cycles, and none entered the design.
 
+On run 030 the setup, hold, slew and capacitance misses have three causes,
+which its record shows. Each ECO round's full reroute gives every net new
+guides, so the round loses 40 to 50 ps of setup against its own estimates.
+The macro clock lead, tuned to 38 to 45 ps at FF, grows 2.2 to 2.6 times at
+SS, where the register-to-macro paths pay for it. The tree stage's port
+register step moves level-6 register buffers onto later nets, so registers
+beside the port registers are clocked late with them. A trial third round
+that kept the routed nets' guides (run 031) lost 0.93 ns of TNS in routing,
+where the second round lost 2.70 ns.
+
 The timing ECO runs twice, each round on the routed and filled database of
 the one before. A round times on the SPEF of the routed database, with
 placement estimates for the nets it changes. It splits buffered tie nets,
