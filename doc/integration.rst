@@ -238,8 +238,8 @@ the block draws 195.8 mW at TT (run 020). The SRAM macros take 144.8 mW of
 it, their Liberty power plus the specification's full-load figures of 3, 2
 and 3 mW per tag, payload and buffer macro.
 
-The static drop inside the block is 1.75% on VDD and 1.73% on VSS with those
-pads on the derived outline (run 024; 2.3% and 1.8% on the earlier outline,
+The static drop inside the block is 1.77% on VDD and 1.81% on VSS with those
+pads on the derived outline (run 030; 2.3% and 1.8% on the earlier outline,
 run 020). The chip's share of the drop budget is what is left of the
 3% after these figures, since the drops of the levels add.
 

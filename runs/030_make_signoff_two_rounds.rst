@@ -184,9 +184,24 @@ capacitance limit at FF (_185735_/Y, 23.13 fF against 23.04 fF) in each
 mode, and the row for the scan input buffer, under which nothing fails any
 more. Slew is over at 59 pins at SS, worst 594 ps at ``_155596_/B1`` on a
 NAND2x1 that drives nine loads spread over about 80 by 100 um. Removal in
-shift mode misses by 4.9 ps at SS into the fabric reset synchronizer. Not
-finished when this was written: clocks, routing, macros, IR, antennas and
-goals.
+shift mode misses by 4.9 ps at SS into the fabric reset synchronizer.
+
+Later, after the timing audits of both modes (about 55 minutes each, one
+thread), these finished:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       16 of 17 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  ir           2 of 2 items passed
+
+The clocks check failed only on the pending row for clock slew, under which
+nothing fails any more, and the row was removed. The static drop is 1.77%
+on VDD (12.4 mV) and 1.81% on VSS (12.7 mV). Not finished when this was
+written: routing, antennas and goals.
 
 What the misses show
 --------------------

@@ -25,8 +25,8 @@ The latest database is that of run 030 (commit 59c4adb), a `make signoff`
 from an empty build folder through both ECO rounds, routed with no
 violation. Its figures below come from the sign-off command's checks that
 had finished when they were written (function, DRC, LVS, power, slack,
-electrical, parasitics, corners and placement) and from the project's own
-checks. Figures of the checks still running then (clocks, routing, IR and
+electrical, clocks, macros, IR, parasitics, corners and placement) and from the project's own
+checks. Figures of the checks still running then (routing, antennas and
 goals) come from run 024 (commit 658f9cc), the derived outline routed
 without any ECO, and say so.
 The last whole sign-off run, run 021 on the old outline, ended in SIGNOFF
@@ -58,10 +58,10 @@ and `signoff/pending` lists every miss with its figure.
 | DRC | no class beyond a stock block's | pass | run 030 sign-off drc check |
 | LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 030 sign-off lvs check |
 | Placement, grid, parasitics, corners | pass | pass | run 030 sign-off checks |
-| Macros | pass | pass | run 024 sign-off macros check |
+| Macros | pass | pass | run 030 sign-off macros check |
 | Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.5 ps setup and -1.4 ps hold of the flat block at SS and FF (tolerance 5 ps) | run 030 `make views` |
 | Power | figure for the IR check | 195.4 mW at TT on the bench's workload | run 024 sign-off power check |
-| Static IR drop | within 3% per rail | VDD 1.75% (12.3 mV at bank 4's tag array), VSS 1.73%, with the feed points of the derived outline | run 024 sign-off ir check |
+| Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 030 sign-off ir check |
 
 Open items are listed in `signoff/pending`. The read workload misses its
 target because the read-return buffers' fixed phase gives each port one
