@@ -249,7 +249,7 @@ Not signed off
 The block is not yet signed off. The open items, each with its figure, are
 listed in ``signoff/pending`` and summarized in the README. The latest
 layout (run 030) is routed on the derived outline through both timing ECO
-rounds. On the flow's extracted reports it still misses setup by up to
+rounds. At sign-off it still misses setup by up to
 46 ps (TNS 2.70 ns), worst into read_buffer0's write data, and hold by up to
 19 ps at the member response inputs. On the derived outline the block draws
-195.4 mW at TT (run 024).
+195.6 mW at TT (run 030).

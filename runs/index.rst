@@ -322,7 +322,7 @@ its record.
      - ``make signoff`` on the derived outline
    * - 030
      - 59c4adb
-     - ``make signoff`` from an empty build folder through both ECO rounds, own checks and views (flow's own figures)
+     - ``make signoff`` from an empty build folder through both ECO rounds, own checks, views and the whole sign-off run (SIGNOFF FAIL on stale pending rows)
      - -45.8
      - -2.70
      - -19.2

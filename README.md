@@ -23,14 +23,14 @@ by 316.2 um, 71,824 um2), 49.8% full at placement.
 
 The latest database is that of run 030 (commit 59c4adb), a `make signoff`
 from an empty build folder through both ECO rounds, routed with no
-violation. Its figures below come from the sign-off command's checks that
-had finished when they were written (function, DRC, LVS, power, slack,
-electrical, clocks, macros, IR, parasitics, corners and placement) and from the project's own
-checks. Figures of the checks still running then (routing, antennas and
-goals) come from run 024 (commit 658f9cc), the derived outline routed
-without any ECO, and say so.
-The last whole sign-off run, run 021 on the old outline, ended in SIGNOFF
-FAIL. Figures name the run that made them; runs are recorded in `runs/`,
+violation, and its whole sign-off run, recorded in `runs/signoff.csv`. The
+figures below come from that run and from the project's own checks on the
+same database. The run ended in SIGNOFF FAIL: clocks and electrical failed
+on pending rows that no longer matched (clock slew and the scan input
+buffer now pass, and one capacitance miss was new). The pending list has
+been brought in line with the run, and its rows left are setup, hold,
+removal, slew, capacitance and the read-return goal; the sign-off run has
+not been repeated with it. Figures name the run that made them; runs are recorded in `runs/`,
 and `signoff/pending` lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
@@ -54,13 +54,13 @@ and `signoff/pending` lists every miss with its figure.
 | Die area | at most 71,900 um2 | 71,824 um2 | run 024 floorplan |
 | Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 030 layout check |
 | No geometry above M7 | none | none in 1,688,434 shapes | run 030 GDS layer check |
-| Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations at the route and after each ECO round (run 030); sign-off routing check passes on run 024 | runs 030 and 024 |
+| Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations at the route and after each ECO round; sign-off routing check passes | run 030 |
 | DRC | no class beyond a stock block's | pass | run 030 sign-off drc check |
 | LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 030 sign-off lvs check |
 | Placement, grid, parasitics, corners | pass | pass | run 030 sign-off checks |
 | Macros | pass | pass | run 030 sign-off macros check |
 | Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.5 ps setup and -1.4 ps hold of the flat block at SS and FF (tolerance 5 ps) | run 030 `make views` |
-| Power | figure for the IR check | 195.4 mW at TT on the bench's workload | run 024 sign-off power check |
+| Power | figure for the IR check | 195.6 mW at TT on the bench's workload | run 030 sign-off power check |
 | Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 030 sign-off ir check |
 
 Open items are listed in `signoff/pending`. The read workload misses its
