@@ -42,16 +42,16 @@ and `signoff/pending` lists every miss with its figure.
 | Clock slew | sign-off's limit, 60 ps at TT | met: the sign-off clocks check passes its slew items in both modes; the own check reads register clock pins at most 37.2 ps at TT (46.0 ps at SS) and macro clock pins 74.0 ps at TT (bank 2's payload array) | run 030 sign-off clocks check and `scripts/check_clock_tree.tcl` with the extracted SPEF |
 | Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 37.7 to 65.8 ps on the final layout (81.6 to 147.5 ps at SS); 42.2 to 55.8 ps after the tree on estimated wires | run 030 `scripts/check_clock_tree.tcl`, extracted |
 | Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 24.1 ps at SS, estimated wires | run 030 clock tree stage |
-| Issue latency without contention | at most 7 cycles | 6 | sign-off bench check at 898b6b7 (`+test=latency`) |
-| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | sign-off bench check at 898b6b7 |
-| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | sign-off bench check at 898b6b7, run 025 |
+| Issue latency without contention | at most 7 cycles | 6 | run 030 sign-off goals (`+test=latency`) |
+| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 030 sign-off goals |
+| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 030 sign-off goals; counts from run 025 |
 | Bench, coverage, mutants | pass | bench 14 of 14, coverage 5 of 5, mutants 5 of 5 | run 030 sign-off checks |
 | Proofs, crossings, gate-level runs | pass | equiv and rtl 6 of 6 each, structure 7 of 7, crossings 8 of 8, gatesim 20 of 20 on the routed netlist | run 030 sign-off checks |
 | Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 898b6b7 |
 | Standard cells | about 50,000 planned | 121,452 placed, 137,018 after both ECO rounds | run 030 placement and layout check |
 | Utilization | 50% at placement | 50% placed, 52.9% after both ECO rounds (fill left out) | run 030 placement and layout check |
 | SLVT share | at most 32% | 1.7% of 137,018 cells | run 030 layout check |
-| Die area | at most 71,900 um2 | 71,824 um2 | run 024 floorplan |
+| Die area | at most 71,900 um2 | 71,824 um2 | run 030 sign-off goals |
 | Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 030 layout check |
 | No geometry above M7 | none | none in 1,688,434 shapes | run 030 GDS layer check |
 | Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations at the route and after each ECO round; sign-off routing check passes | run 030 |
