@@ -102,9 +102,10 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.hash
 
 # Second ECO round on the first round's routed and filled database. The same
 # three scripts run in a folder of their own, where that database stands as
-# route.odb. After one round, setup at bank 1's payload array read -9.7 ps on
-# estimated wires and -66.4 ps after the reroute (run 022).
-ECO2_SETTINGS = STAGE_DIR=$(ECO2_DIR)
+# route.odb, and the nets that the round leaves alone keep their global routes.
+# After one round, setup at bank 1's payload array read -9.7 ps on estimated
+# wires and -66.4 ps after the reroute (run 022).
+ECO2_SETTINGS = STAGE_DIR=$(ECO2_DIR) ECO_KEEP_GUIDES=1
 
 $(ECO2_DIR)/route.odb: $(BACKEND_DIR)/eco.odb
 	mkdir -p $(ECO2_DIR)

@@ -33,12 +33,26 @@ proc report_slack {file} {
 }
 
 # Repairs estimate the nets they change from their placement, and the SPEF
-# read afterwards stands for every other net. The global router is left out
-# until the edits are done: on run 024's routed database its incremental mode
-# missed the routes to the buffered scan-enable pins (EST-0026), and after
-# repair_design its incremental route ended congested and dropped every
-# route, so the next estimate stopped (EST-0005).
+# read afterwards stands for every other net. The estimate's wire capacitance
+# is raised by a fifth: on run 030's final layout, extraction gave the signal
+# nets of 60 to 200 um (1,821 in a sample of 8,116) a median of 1.18 to 1.22
+# times the placement estimate's wire capacitance, and the worst read buffer
+# write path read +32.9 ps on estimates against -45.8 ps extracted.
 remove_fillers
+set scene [sta::find_scene slow]
+set_wire_rc -signal -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
+  -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e9 * 1.2}]
+
+# In the first round the global router is left out until the edits are done:
+# on run 024's routed database its incremental mode missed the routes to the
+# buffered scan-enable pins (EST-0026), and after repair_design its
+# incremental route ended congested and dropped every route, so the next
+# estimate stopped (EST-0005). Later rounds (ECO_KEEP_GUIDES) make no such
+# edits, and keep the global routes of every net that they leave alone.
+set keep_guides [expr {[info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_GUIDES)}]
+if {$keep_guides} {
+  global_route -start_incremental
+}
 estimate_parasitics -placement
 # ECO_ROUTE_SPEF names an extraction of this same routed database to reuse.
 if {[info exists ::env(ECO_ROUTE_SPEF)]} {
@@ -58,15 +72,15 @@ report_slack $reports/slack_before.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1 > $reports/setup_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 > $reports/hold_before.txt
 
-proc cell_masters {} {
-  set masters [dict create]
+proc cell_placements {} {
+  set placements [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set placements [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-  return $masters
+  return $placements
 }
 
-set masters_before [cell_masters]
+set placements_before [cell_placements]
 
 # Constant nets
 # Placement buffered some tie nets (a TIELOx1 drove eight flops and twelve
@@ -118,27 +132,30 @@ puts "eco: [llength $tie_buffers] buffers removed from constant nets, $new_ties 
 
 # Reset inputs
 # In shift mode the reset ports are timed like data, and core_rst_n reached its
-# synchronizer 45 ps inside the removal window at SS (run 015). Two HB4 delay
-# cells ahead of the synchronizer's reset pins add about 120 ps at SS and 55 ps
-# at FF; the functional bound on the reset path is a full core period.
-# insert_buffer crashes here like repair_tie_fanout, so the cells are made here
-# too, beside the synchronizer. The second round finds them in place.
+# synchronizer 45 ps inside the removal window at SS (run 015), fabric_rst_n
+# 4.9 ps (run 030). Two HB4 delay cells ahead of each synchronizer's reset pins
+# add about 120 ps at SS and 55 ps at FF; the functional bound on the reset
+# path is a full core period. insert_buffer crashes here like
+# repair_tie_fanout, so the cells are made here too, beside the synchronizer.
+# The second round finds them in place.
 set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-set reset_pins [lmap pin [get_pins core_reset_sync.stages*_reg/RESETN] {sta::sta_to_db_pin $pin}]
-set location [[[lindex $reset_pins 0] getInst] getLocation]
-foreach stage {0 1} {
-  if {[$block findInst core_reset_delay_$stage] ne "NULL"} continue
-  set source [[lindex $reset_pins 0] getNet]
-  set delay [odb::dbInst_create $block $delay_cell core_reset_delay_$stage]
-  $delay setLocation {*}$location
-  $delay setPlacementStatus PLACED
-  set net [odb::dbNet_create $block core_reset_delayed_$stage]
-  foreach pin $reset_pins {
-    $pin disconnect
-    $pin connect $net
+foreach domain {core fabric} {
+  set reset_pins [lmap pin [get_pins ${domain}_reset_sync.stages*_reg/RESETN] {sta::sta_to_db_pin $pin}]
+  set location [[[lindex $reset_pins 0] getInst] getLocation]
+  foreach stage {0 1} {
+    if {[$block findInst ${domain}_reset_delay_$stage] ne "NULL"} continue
+    set source [[lindex $reset_pins 0] getNet]
+    set delay [odb::dbInst_create $block $delay_cell ${domain}_reset_delay_$stage]
+    $delay setLocation {*}$location
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${domain}_reset_delayed_$stage]
+    foreach pin $reset_pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $net
   }
-  [$delay findITerm A] connect $source
-  [$delay findITerm Y] connect $net
 }
 global_connect
 
@@ -172,18 +189,24 @@ global_connect
 
 # Macro branches
 # On routed wires some branches ended far from the window of the plan (FF offset
-# 35 to 55 ps, DR12): in run 024 read_buffer0 88 ps ahead and bank 2 21 ps. At
-# SS an offset grows about 3.7 times, so read_buffer0 at 58 ps still cost 34 ps
-# of setup into its beat-0 array after the ECO's route (run 018). A branch more
-# than 45 ps ahead gets a BUFx2 in front of its launch buffer, one at a time. A
-# branch under 38 ps loses a delay cell if it has one, and otherwise moves to
-# an earlier tap net of the register tree, with its repeaters laid again. The
-# nets that change are estimated from their placement, since the SPEF of the
+# 35 to 55 ps, DR12): in run 024 read_buffer0 88 ps ahead and bank 2 21 ps.
+# An offset grows 2.2 to 2.6 times from FF to SS, and every ps of it at SS is
+# taken from the paths into the macro: read_buffer0 at 47 ps (123 ps at SS)
+# carried 170 of run 030's 208 setup misses, all into its write data. The ECO
+# therefore holds a branch between 36 and 43 ps ahead at FF. A branch further
+# ahead gets a BUFx2 in front of its launch buffer, one at a time (about 9 ps
+# at FF). Where the added cell overshoots, it goes to SLVT first (a few ps) and
+# is taken out again if that is not enough. A branch less than 36 ps ahead,
+# without a cell added here, loses a delay cell if it has one, and otherwise
+# moves to an earlier tap net of the register tree, with its repeaters laid
+# again. The nets that change are estimated from their placement, since the SPEF of the
 # routed database has none of them. The tap nets keep their extracted
 # parasitics, since a new load sits beside the tap's driver. In run 028,
 # where the tap nets were estimated again as well, the edited branches came
 # out up to 21 ps from their estimates after the reroute, and the branches
 # left alone within 4.5 ps of their earlier figures.
+set branch_earliest 36.0
+set branch_latest 43.0
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set moved_cells {}
 
@@ -237,7 +260,20 @@ proc add_branch_delay {index} {
   [$delay findITerm Y] connect $net
   [$delay findITerm A] connect $tap_net
   estimate_nets [list $net]
+  lappend ::moved_cells $name
   return $name
+}
+
+# The newest delay cell of a branch goes from LVT to SLVT, which keeps its
+# footprint and wires.
+proc speed_branch_delay {index} {
+  set head [branch_head $index]
+  set master [[$head getMaster] getName]
+  if {![string match core_clk_macro_delay_* [$head getName]] || ![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL faster]} {
+    return ""
+  }
+  $head swapMaster [[ord::get_db] findMaster $faster]
+  return [$head getName]
 }
 
 # The delay cell is taken out through the database, since remove_buffers
@@ -314,14 +350,16 @@ dict for {index members} [branch_macros] {
   # the two would alternate.
   set added 0
   for {set step 0} {$step < 10} {incr step} {
-    if {$offset > 45.0} {
+    if {$offset > $branch_latest} {
       set name [add_branch_delay $index]
       set action added
       set added 1
-    } elseif {$offset < 38.0 && [set name [remove_branch_delay $index]] ne ""} {
+    } elseif {$offset < $branch_earliest && $added && [set name [speed_branch_delay $index]] ne ""} {
+      set action "made faster"
+    } elseif {$offset < $branch_earliest && [set name [remove_branch_delay $index]] ne ""} {
       set action removed
-    } elseif {$offset < 38.0} {
-      set name [move_branch_tap $index [expr {42.0 - $offset}]]
+    } elseif {$offset < $branch_earliest} {
+      set name [move_branch_tap $index [expr {($branch_earliest + $branch_latest) / 2.0 - $offset}]]
       if {$name eq ""} {
         puts $branch_log "  no earlier tap"
         break
@@ -344,11 +382,20 @@ close $branch_log
 # Slew and capacitance
 # Run 019 had 429 pins over 320 ps at SS after routing, on long signal nets.
 # The repairs estimate the nets they change from their placement, while the
-# SPEF stands for the others.
+# SPEF stands for the others. repair_design leaves nets alone that case
+# analysis holds constant, while sign-off checks their slew in both modes:
+# test_mode's NAND2x1 kept 594 ps at SS on its nine loads in run 030. The
+# scan ports' case analysis is lifted for the repair, and read again with
+# the SDC.
+proc repair_slew {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  read_sdc $::env(FLOW_SDC)
+}
+
 estimate_parasitics -placement
 read_corners $route_spef
-repair_design
-read_sdc $::env(FLOW_SDC)
+repair_slew
 
 # Surplus hold cells
 # The tree and global route stages gave member response inputs three HB4
@@ -448,7 +495,7 @@ puts "eco: $bypassed loads moved ahead of surplus hold cells"
 report_slack $reports/slack_surplus.txt
 
 # setup first, then hold with the hold buffers freed
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6 -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 6 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 set_dont_use [get_lib_cells */HB*]
@@ -504,15 +551,25 @@ foreach entry $hold_plan {
 }
 global_connect
 puts "eco: [llength [lsort -unique $hold_endpoints]] hold endpoints left by the repair, $hold_cells delay cells added at [llength $hold_plan]"
+
+# Slew and capacitance after the timing repairs, with the hold cells kept
+set hold_instances [get_cells -quiet -filter "ref_name =~ HB*"]
+set_dont_touch $hold_instances
+repair_slew
+unset_dont_touch $hold_instances
 report_slack $reports/slack_repaired.txt
 
 # Cells that kept their master and place are held while the new, moved and
-# resized ones are legalized, so that the others keep their places and their global routes.
+# resized ones are legalized, so that the others keep their places and their
+# global routes. A cell is new if its name is, and also if it was made again
+# under an earlier name: in run 031 a branch delay cell removed and added again
+# kept its name, was held at the place of the delay cell ahead of it and
+# overlapped that cell.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] && $name ni $moved_cells
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placements_before $name] && $name ni $moved_cells
+      && [dict get $placements_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -525,15 +582,18 @@ global_connect
 
 puts "eco: [llength $held] cells held"
 
-# Every net is routed again, first globally here and then in detail in the
-# next stage. The wires go first: the global router leaves out nets that have
-# wires, and on run 024's database it then routed only the 1,245 new nets, on
-# an empty grid. Routing only the changed nets was tried twice: with the other
-# nets' guides kept, track assignment laid new wires over the old ones (three
-# million markers), and without them the detailed router stopped with
-# DRT-1231 on a pin of an unchanged flop. Unlike the incremental mode, which
-# stopped on run 024's database, a full global route may rip up any net. It
-# must end without overflow.
+# Every net is routed again in detail in the next stage, from global routes
+# that keep every net's global route where the ECO left it (later rounds), or
+# from a full global route (first round). Routing only the changed nets was
+# tried twice: with the other nets' guides kept, track assignment laid new
+# wires over the old ones (three million markers), and without them the
+# detailed router stopped with DRT-1231 on a pin of an unchanged flop. In
+# run 031, a third round on run 030's database that kept the guides lost
+# 0.93 ns of TNS in the route where the full global route of the second round
+# lost 2.70 ns. The full global route must end without overflow.
+if {$keep_guides} {
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt -verbose
+}
 set destroyed 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -542,5 +602,7 @@ foreach net [$block getNets] {
   incr destroyed
 }
 puts "eco: wires of $destroyed nets removed"
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+if {!$keep_guides} {
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+}
 write_stage eco_placed

@@ -12,13 +12,14 @@ foreach corner {slow fast} {
 }
 read_sdc $::env(FLOW_SDC)
 
-# Macro branches still under 38 ps at FF (DR12 asks for 35) get SLVT branch
-# buffers. The flavours share a footprint, so the branch keeps its wires.
+# Macro branches under 35.5 ps at FF after the route (DR12 asks for 35) get
+# SLVT branch buffers. The flavours share a footprint, so the branch keeps its
+# wires.
 set branch_log [open $reports/macro_branches_routed.txt w]
 dict for {index members} [branch_macros] {
   set offset [branch_offset $members]
   puts $branch_log [format "branch %d: %.1f ps" $index $offset]
-  if {$offset >= 38.0} continue
+  if {$offset >= 35.5} continue
   foreach inst [$block getInsts] {
     if {![regexp "^core_clk_macro_(launch|buffer|delay)_${index}(_\\w+)?$" [$inst getName]]} continue
     set name [[$inst getMaster] getName]

@@ -6,8 +6,8 @@ set reports $::env(STAGE_DIR)/eco
 file mkdir $reports
 set block [ord::get_db_block]
 
-# The ECO stage removed every wire and routed every net globally, so every
-# net is routed again from its guides.
+# The ECO stage removed every wire and left every net a global route, so
+# every net is routed again from its guides.
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 
