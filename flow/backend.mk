@@ -129,11 +129,13 @@ $(ECO2_DIR)/eco.hash: FORCE $(ECO2_DIR)/eco_routed.odb
 $(ECO2_DIR)/eco.odb: $(ECO2_DIR)/eco.hash
 	$(call backend_stage,eco_fill,_2,$(ECO2_SETTINGS))
 
-# hand-off views: layout, netlist and abstract, then parasitics one corner a run
-FINISH_SETTINGS = FINISH_DB=$(ECO2_DIR)/eco.odb
+# hand-off views: layout, netlist and abstract, then parasitics one corner a
+# run, from the last ECO round that did not make setup worse
+ECO_ROUNDS = $(BACKEND_DIR)/eco.odb $(ECO2_DIR)/eco.odb
+FINISH_SETTINGS = FINISH_DB="$(ECO_ROUNDS)"
 
-$(BACKEND_DIR)/finish.hash: FORCE $(ECO2_DIR)/eco.odb
-	@$(STAMP) $@ $(ECO2_DIR)/eco.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+$(BACKEND_DIR)/finish.hash: FORCE $(ECO_ROUNDS)
+	@$(STAMP) $@ $(ECO_ROUNDS) flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/finish.hash
 	$(call backend_stage,finish,,FINISH_VIEW=layout $(FINISH_SETTINGS))
