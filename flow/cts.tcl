@@ -430,6 +430,24 @@ proc clock_input {inst} {
   return ""
 }
 
+# A buffer that drives other clock buffers or gates never moves, since its
+# whole subtree would go with it. In run 030 a port register on the net of
+# clkbuf_6_28_0_core_clk_regs took that level-6 buffer onto a later net, and
+# the 14 leaf nets below it were clocked about 90 ps after their neighbours at
+# FF, so 273 endpoints failed hold there after routing.
+proc drives_tree {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && [regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A buffer below a clock gate never leaves the gate's net, because that would
 # clock its registers ungated. The gate moves instead, with all its registers.
 proc movable_driver {inst} {
@@ -464,6 +482,7 @@ for {set round 0} {$round <= 6} {incr round} {
   set offsets [dict create]
   foreach pin [find_pins $port_clock_pins] {
     set driver [movable_driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]]
+    if {![regexp {^ICG} [[$driver getMaster] getName]] && [drives_tree $driver]} continue
     dict lappend offsets [$driver getName] [expr {[slow_arrival $pin] - $mean}]
   }
   set nets [tree_nets]
