@@ -129,13 +129,21 @@ $(ECO2_DIR)/eco.hash: FORCE $(ECO2_DIR)/eco_routed.odb
 $(ECO2_DIR)/eco.odb: $(ECO2_DIR)/eco.hash
 	$(call backend_stage,eco_fill,_2,$(ECO2_SETTINGS))
 
-# hand-off views: layout, netlist and abstract, then parasitics one corner a
-# run, from the last ECO round that did not make setup worse
-ECO_ROUNDS = $(BACKEND_DIR)/eco.odb $(ECO2_DIR)/eco.odb
-FINISH_SETTINGS = FINISH_DB="$(ECO_ROUNDS)"
+# Threshold swaps on the extraction of the better of the two rounds: SLVT on
+# failing setup paths, LVT on failing hold paths, without a new route. On run
+# 032's second round they took setup at SS from -20.6 to +0.2 ps.
+$(BACKEND_DIR)/eco_swap.hash: FORCE $(BACKEND_DIR)/eco.odb $(ECO2_DIR)/eco.odb
+	@$(STAMP) $@ $(BACKEND_DIR)/eco.odb $(ECO2_DIR)/eco.odb $(BACKEND_DIR)/eco/eco.spef $(ECO2_DIR)/eco/eco.spef \
+	  flow/eco_swap.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
-$(BACKEND_DIR)/finish.hash: FORCE $(ECO_ROUNDS)
-	@$(STAMP) $@ $(ECO_ROUNDS) flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+$(BACKEND_DIR)/eco_swap.odb: $(BACKEND_DIR)/eco_swap.hash
+	$(call backend_stage,eco_swap,,ECO_ROUNDS="$(BACKEND_DIR) $(ECO2_DIR)")
+
+# hand-off views: layout, netlist and abstract, then parasitics one corner a run
+FINISH_SETTINGS = FINISH_DB=$(BACKEND_DIR)/eco_swap.odb
+
+$(BACKEND_DIR)/finish.hash: FORCE $(BACKEND_DIR)/eco_swap.odb
+	@$(STAMP) $@ $(BACKEND_DIR)/eco_swap.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/finish.hash
 	$(call backend_stage,finish,,FINISH_VIEW=layout $(FINISH_SETTINGS))

@@ -4,28 +4,11 @@ set ::clock_tree_built 1
 set view $::env(FINISH_VIEW)
 set out $::env(STAGE_DIR)
 
-# ECO rounds, in order. A round whose routed setup WNS at SS is worse than the
-# round before it is not kept, and the views come from the earlier round.
-set finish_db ""
-foreach db $::env(FINISH_DB) {
-  set report [file dirname $db]/eco/slack_after.txt
-  if {![regexp {worst slack max (\S+)} [exec cat $report] -> wns]} {
-    error "finish: no setup WNS in $report"
-  }
-  if {$finish_db ne "" && $wns < $kept_wns} {
-    puts "finish: [file dirname $db] not kept, setup WNS $wns ps against $kept_wns ps"
-    continue
-  }
-  set finish_db $db
-  set kept_wns $wns
-}
-puts "finish: views from $finish_db (setup WNS $kept_wns ps on the round's extraction)"
-
 # Parasitics and the timing reports, one corner a session, because a session
 # with both corners loaded gives the fast corner the slow delays. The Liberty
 # models are written by the hand-off views (flow/views.tcl).
 if {$view in {slow fast}} {
-  read_db $finish_db
+  read_db $::env(FINISH_DB)
   constrain_design
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
@@ -38,7 +21,7 @@ if {$view in {slow fast}} {
   exit
 }
 
-read_stage $finish_db
+read_stage $::env(FINISH_DB)
 
 # database, layout, netlist, abstract and the functional constraints
 write_db $out/final.odb
