@@ -386,10 +386,12 @@ close $branch_log
 # analysis holds constant, while sign-off checks their slew in both modes:
 # test_mode's NAND2x1 kept 594 ps at SS on its nine loads in run 030. The
 # scan ports' case analysis is lifted for the repair, and read again with
-# the SDC.
+# the SDC. With margins of 10%, two pins still ended 0.6 ps over the limit
+# after run 032's second round, so the margins are those of the global route
+# stage.
 proc repair_slew {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   read_sdc $::env(FLOW_SDC)
 }
 
@@ -494,10 +496,12 @@ close $surplus_log
 puts "eco: $bypassed loads moved ahead of surplus hold cells"
 report_slack $reports/slack_surplus.txt
 
-# setup first, then hold with the hold buffers freed
+# Setup first, then hold with the hold buffers freed. The hold margin of 5 ps
+# covers the route: with 2 ps, four endpoints ended 0.2 to 2.8 ps short at FF
+# after run 032's second round.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 6 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 set_dont_use [get_lib_cells */HB*]
 
 # Hold endpoints left by the repair
