@@ -92,6 +92,26 @@ proc path_cells {path} {
   return $cells
 }
 
+# Clock slew
+# Sign-off limits clock slew to 60 ps at TT, which reads about 9% under SS
+# here. After run 032's second round, ingress1.buffer_write_data[177]_reg,
+# the one register on the net of a level-6 tree buffer, read 66.0 ps at SS
+# and 60.5 ps at TT. The driver of each register clock net over 55 ps at SS
+# goes to SLVT, ahead of the data swaps, which then see its earlier clock.
+set swapped_clock 0
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  if {[get_property $pin slew_max] <= 55.0} continue
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set faster [flavour $inst SL]
+  if {$faster eq ""} continue
+  swap $inst $faster
+  incr swapped_clock
+}
+puts "eco_swap: $swapped_clock clock drivers to SLVT for clock slew"
+
 # Setup
 # Cells on each failing path go to SLVT, the slowest stage first, as long as
 # the hold slack through the cell stays at 2 ps or more.
