@@ -12,6 +12,22 @@ file mkdir $reports
 set congestion_iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)] ? $::env(ROUTE_CONGESTION_ITERATIONS) : 50}]
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt \
   -allow_congestion -verbose
+
+# Routed estimates take 1.15 times the platform's layer capacitance. On run
+# 030's final layout, extraction gave signal nets of 60 to 200 um a median of
+# 1.12 to 1.21 times their estimate from the global route (1,821 nets in a
+# sample of 8,116). In that run this stage's repair ended at +0.2 ps on its
+# estimates, the stage at -78.4 ps after the incremental global route, and
+# the detailed route at -80.2 ps extracted.
+set tech [ord::get_db_tech]
+foreach name {M2 M3 M4 M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    est::set_layer_rc_cmd $layer $scene [est::layer_resistance $layer $scene] \
+      [expr {[est::layer_capacitance $layer $scene] * 1.15}]
+  }
+}
 estimate_parasitics -global_routing
 
 # The port budgets count from the registers' mean clock arrival, which the SDC
