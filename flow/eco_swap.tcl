@@ -113,8 +113,8 @@ foreach pin [all_registers -clock_pins] {
 puts "eco_swap: $swapped_clock clock drivers to SLVT for clock slew"
 
 # Setup
-# Cells on each failing path go to SLVT, the slowest stage first, as long as
-# the hold slack through the cell stays at 2 ps or more.
+# Cells on each failing path go to SLVT one at a time from the path's start,
+# as long as the hold slack through the cell stays at 2 ps or more.
 set swapped_setup 0
 set endpoints {}
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
