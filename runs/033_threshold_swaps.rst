@@ -18,9 +18,9 @@ repair_timing would estimate again the nets of every cell it changes.
    (``ingress1.buffer_write_data[177]_reg``) besides 14 leaf buffers. That
    register's clock slew went from 60.5 to 59.1 ps at TT against sign-off's
    60 ps (own clock tree check with the round's SPEF).
-2. Cells on each failing setup path go to SLVT, slowest first, while the
-   hold slack through the cell stays at 2 ps or more: 31 cells on 25
-   endpoints.
+2. Cells on each failing setup path go to SLVT one at a time from the
+   path's start, while the hold slack through the cell stays at 2 ps or
+   more: 31 cells on 25 endpoints.
 3. The driver of a pin over the slew limit goes to SLVT, or where it is
    SLVT already, the drivers of its inputs. None helped the two pins over
    the limit, whose driver (an AO21x1) is SLVT already.
