@@ -556,11 +556,10 @@ foreach entry $hold_plan {
 global_connect
 puts "eco: [llength [lsort -unique $hold_endpoints]] hold endpoints left by the repair, $hold_cells delay cells added at [llength $hold_plan]"
 
-# Slew and capacitance after the timing repairs, with the hold cells kept
-set hold_instances [get_cells -quiet -filter "ref_name =~ HB*"]
-set_dont_touch $hold_instances
+# Slew and capacitance after the timing repairs. The hold cells are not held
+# with set_dont_touch here: repair_design then stopped with RSZ-3006 on a net
+# whose loads included one (trial on run 034's routed database).
 repair_slew
-unset_dont_touch $hold_instances
 report_slack $reports/slack_repaired.txt
 
 # Cells that kept their master and place are held while the new, moved and
