@@ -67,7 +67,7 @@ Liberty view and no signal pin.
 The kit has one set of extraction rules, so the slow and fast parasitics
 come from the same extraction and the corners differ in their cell
 libraries only. A net with one terminal has no wire and gets no record.
-Run 030 has 344 of them, mostly unused inputs and unused macro outputs.
+Run 032 has 344 of them, mostly unused inputs and unused macro outputs.
 
 The constraints are written by OpenSTA from each mode's constraints on the
 final layout, after its parasitics have been read. Every port budget counts
@@ -122,15 +122,15 @@ The check times the flat block from the netlist and parasitics views, and
 the model in a top level of its own, from the same functional constraints.
 Both sides count the port budgets from the clock edge at the port, since
 the model has no register to refer to, and both leave out the derates. The
-worst setup and hold slack of every port is then compared. On run 030 the
-models matched the flat block on 3,859 ports within 1.5 ps at SS and
-1.4 ps at FF. The resets and the 40 inputs that drive nothing are not
+worst setup and hold slack of every port is then compared. On run 032 the
+models matched the flat block on 3,859 ports within 1.6 ps at SS and
+1.5 ps at FF. The resets and the 40 inputs that drive nothing are not
 compared.
 
 Outline and pins
 ----------------
 
-The die is 227.12 um wide and 316.24 um tall (run 030), with the core inset by
+The die is 227.12 um wide and 316.24 um tall (run 032), with the core inset by
 2.16 um on every side. The block has no I/O cells, and it owns the M1 to
 M7 tracks over its whole area. Pins lie on the die edge.
 
@@ -158,7 +158,7 @@ Clocks
 core_clk (1.111 ns) and fabric_clk (2.5 ns) are asynchronous to each
 other, and the block has its own tree for each. Both clocks must run during
 a reset, because the registers use the synchronized reset synchronously.
-The insertion delays below are those of the final layout of run 030, with
+The insertion delays below are those of the final layout of run 032, with
 its extracted parasitics, from the clock port to the clock pins, rising
 edge.
 
@@ -171,16 +171,16 @@ edge.
      - SS (ps)
      - Registers that feed the macros, average
    * - core_clk
-     - 220 to 388
-     - 327 to 593
-     - 274 ps at FF, 497 ps at SS
+     - 224 to 386
+     - 335 to 588
+     - 275 ps at FF, 496 ps at SS
    * - fabric_clk
-     - 66 to 87
-     - 110 to 141
+     - 66 to 88
+     - 110 to 142
      -
 
-The macros are clocked from an earlier branch of core_clk, 38 to 66 ps
-ahead of the registers that feed them at FF (82 to 148 ps at SS). That offset is inside the
+The macros are clocked from an earlier branch of core_clk, 36 to 60 ps
+ahead of the registers that feed them at FF (56 to 136 ps at SS). That offset is inside the
 block, and the chip does not see it.
 
 Port timing
@@ -239,7 +239,7 @@ it, their Liberty power plus the specification's full-load figures of 3, 2
 and 3 mW per tag, payload and buffer macro.
 
 The static drop inside the block is 1.77% on VDD and 1.81% on VSS with those
-pads on the derived outline (run 030; 2.3% and 1.8% on the earlier outline,
+pads on the derived outline (runs 030 and 032; 2.3% and 1.8% on the earlier outline,
 run 020). The chip's share of the drop budget is what is left of the
 3% after these figures, since the drops of the levels add.
 
@@ -248,8 +248,8 @@ Not signed off
 
 The block is not yet signed off. The open items, each with its figure, are
 listed in ``signoff/pending`` and summarized in the README. The latest
-layout (run 030) is routed on the derived outline through both timing ECO
-rounds. At sign-off it still misses setup by up to
-46 ps (TNS 2.70 ns), worst into read_buffer0's write data, and hold by up to
-19 ps at the member response inputs. On the derived outline the block draws
-195.6 mW at TT (run 030).
+layout (run 032) is routed on the derived outline through both timing ECO
+rounds. At sign-off it still misses setup by up to 21 ps (TNS 0.16 ns), all
+into read_buffer0's write data, hold by up to 2.4 ps at FF at four endpoints,
+one register's clock slew by 0.5 ps at TT, and slew by 0.6 ps on two pins.
+On the derived outline the block draws 195.7 mW at TT (run 032).

@@ -340,3 +340,33 @@ its record.
      - 0
      - \-
      - Third ECO round with the global route guides kept
+   * - 032
+     - c18d4de
+     - ``make signoff`` on run 030's stages through the detailed route (same input hashes), both ECO rounds again with the new branch window, raised estimates and kept guides in round 2, own checks, views and the whole sign-off run
+     - -20.6
+     - -0.16
+     - -2.4
+     - 0
+     - 0
+     - \-
+     - ECO with a narrower branch window, calibrated estimates and kept guides
+   * - 033
+     - 7554c8b
+     - threshold swap stage on run 032's second round (not through make), sign-off slack and electrical checks only
+     - +0.2
+     - 0
+     - -3.3
+     - \-
+     - \-
+     - \-
+     - Threshold swaps after the ECO rounds
+   * - 034
+     - 6aa304c and the raised routed estimates
+     - trial of the tree and global route changes through the detailed route on run 030's scan-chain database (not through make)
+     - -99.2
+     - -3.66
+     - -21.8
+     - 0
+     - 0
+     - \-
+     - Tree stage without subtree moves, routed estimates raised

@@ -7,10 +7,10 @@ banked tracker, and issues them to four DDR5 channel controllers. It is one
 flat block on ASAP7 with M8 and M9 removed, at 900 MHz, with 24 SRAM macros.
 The design is not signed off.
 
-![Routed layout of run 030 after both ECO rounds, without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
+![Routed layout of run 032 after both ECO rounds, without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the DEF of run
-030's final database.
+032's final database.
 
 ## Status
 
@@ -21,47 +21,56 @@ setup path of run 023 out of the design. From run 024 the layout takes the
 outline derived at the freeze, a core of 222.8 um by 311.9 um (die 227.1 um
 by 316.2 um, 71,824 um2), 49.8% full at placement.
 
-The latest database is that of run 030 (commit 59c4adb), a `make signoff`
-from an empty build folder through both ECO rounds, routed with no
-violation, and its whole sign-off run, recorded in `runs/signoff.csv`. The
-figures below come from that run and from the project's own checks on the
-same database. The run ended in SIGNOFF FAIL: clocks and electrical failed
-on pending rows that no longer matched (clock slew and the scan input
-buffer now pass, and one capacitance miss was new). The pending list has
-been brought in line with the run, and its rows left are setup, hold,
-removal, slew, capacitance and the read-return goal; the sign-off run has
-not been repeated with it. Figures name the run that made them; runs are recorded in `runs/`,
-and `signoff/pending` lists every miss with its figure.
+The latest complete run is run 032 (commit c18d4de), a `make signoff` in a
+build folder that held run 030, whose stages through the detailed route had
+the same input hashes and were kept. It ran both ECO rounds again, every own
+check, the hand-off views and the whole sign-off run, recorded in
+`runs/signoff.csv`. It is not a run from an empty build folder. The figures
+below come from that run and from the project's own checks on the same
+database, unless a row names another run. The run ended in SIGNOFF FAIL.
+24 checks passed, slack, clocks and electrical failed, and goals stayed
+open on the read-return figure. The removal and capacitance misses of run
+030 are gone, so their pending rows failed as stale and have been taken
+out of the list.
+
+Main has moved on since c18d4de, and no run of main has gone from an empty
+build folder through sign-off. The threshold swap stage that now follows
+the ECO rounds met setup at sign-off on run 032's database (run 033, slack
+and electrical checks only). The tree stage no longer moves a buffer that
+drives other clock buffers, and the global route stage times on raised
+capacitance (run 034, a trial through the detailed route). Figures name the
+run that made them; runs are recorded in `runs/`, and `signoff/pending`
+lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -45.8 ps, 208 of 46,700 endpoints (TNS -2.70 ns), into read_buffer0's beat-0 write data | run 030 sign-off slack check |
-| Hold, both modes | met at sign-off | -19.2 ps at FF, 273 of 46,698 endpoints, worst at member 3's error input; -5.1 ps at TT on three scan paths | run 030 sign-off slack check |
-| Removal in the shift mode | met | -4.9 ps at SS into the fabric reset synchronizer (2 endpoints) | run 030 sign-off slack check |
-| Slew and capacitance | Liberty and SDC limits | slew: 59 pins over 320 ps at SS, worst 594 ps; capacitance: one pin at FF, 23.13 fF against 23.04 fF | run 030 sign-off electrical check |
-| Clock slew | sign-off's limit, 60 ps at TT | met: the sign-off clocks check passes its slew items in both modes; the own check reads register clock pins at most 37.2 ps at TT (46.0 ps at SS) and macro clock pins 74.0 ps at TT (bank 2's payload array) | run 030 sign-off clocks check and `scripts/check_clock_tree.tcl` with the extracted SPEF |
-| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 37.7 to 65.8 ps on the final layout (81.6 to 147.5 ps at SS); 42.2 to 55.8 ps after the tree on estimated wires | run 030 `scripts/check_clock_tree.tcl`, extracted |
-| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 24.1 ps at SS, estimated wires | run 030 clock tree stage |
-| Issue latency without contention | at most 7 cycles | 6 | run 030 sign-off goals (`+test=latency`) |
-| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 030 sign-off goals |
-| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 030 sign-off goals; counts from run 025 |
-| Bench, coverage, mutants | pass | bench 14 of 14, coverage 5 of 5, mutants 5 of 5 | run 030 sign-off checks |
-| Proofs, crossings, gate-level runs | pass | equiv and rtl 6 of 6 each, structure 7 of 7, crossings 8 of 8, gatesim 20 of 20 on the routed netlist | run 030 sign-off checks |
+| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -20.6 ps, 25 of 46,700 endpoints (TNS -0.16 ns), all into read_buffer0's write data; +0.2 ps after the threshold swap stage | run 032 sign-off slack check; run 033 sign-off slack check |
+| Hold, both modes | met at sign-off | -2.4 ps at FF, 4 of 46,698 endpoints, worst from the port cxl1_m2s_rwd_data[1]; met at TT and SS; -3.3 ps at FF on 2 endpoints after the swap stage | run 032 sign-off slack check; run 033 |
+| Removal in the shift mode | met | met | run 032 sign-off slack check |
+| Slew and capacitance | Liberty and SDC limits | slew: 2 pins at 320.6 ps against 320 ps at SS, both modes, met at TT and FF; capacitance met | run 032 sign-off electrical check |
+| Clock slew | sign-off's limit, 60 ps at TT | the sign-off clocks check fails on one pin, ingress1.buffer_write_data[177]_reg/CLK at 60.5 ps at TT in both modes; the own check reads register clock pins at most 60.5 ps at TT (66.0 ps at SS, the one register on a level-6 tree net), 59.1 ps at TT after the swap stage, and macro clock pins 79.7 ps at TT | run 032 sign-off clocks check and `scripts/check_clock_tree.tcl` with the extracted SPEF; run 033 |
+| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 35.7 to 59.7 ps on the final layout (55.5 to 135.5 ps at SS) | run 032 `scripts/check_clock_tree.tcl`, extracted |
+| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 24.1 ps at SS, estimated wires | run 030 clock tree stage, kept in run 032 |
+| Issue latency without contention | at most 7 cycles | 6 | run 032 sign-off goals (`+test=latency`) |
+| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 032 sign-off goals |
+| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 032 sign-off goals; counts from run 025 |
+| Bench, coverage, mutants | pass | bench 14 of 14, coverage 5 of 5, mutants 5 of 5 | run 032 sign-off checks |
+| Proofs, crossings, gate-level runs | pass | equiv and rtl 6 of 6 each, structure 7 of 7, crossings 8 of 8, gatesim 20 of 20 on the routed netlist | run 032 sign-off checks |
 | Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 898b6b7 |
-| Standard cells | about 50,000 planned | 121,452 placed, 137,018 after both ECO rounds | run 030 placement and layout check |
-| Utilization | 50% at placement | 50% placed, 52.9% after both ECO rounds (fill left out) | run 030 placement and layout check |
-| SLVT share | at most 32% | 1.7% of 137,018 cells | run 030 layout check |
-| Die area | at most 71,900 um2 | 71,824 um2 | run 030 sign-off goals |
-| Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 030 layout check |
-| No geometry above M7 | none | none in 1,688,434 shapes | run 030 GDS layer check |
-| Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations at the route and after each ECO round; sign-off routing check passes | run 030 |
-| DRC | no class beyond a stock block's | pass | run 030 sign-off drc check |
-| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 030 sign-off lvs check |
-| Placement, grid, parasitics, corners | pass | pass | run 030 sign-off checks |
-| Macros | pass | pass | run 030 sign-off macros check |
-| Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.5 ps setup and -1.4 ps hold of the flat block at SS and FF (tolerance 5 ps) | run 030 `make views` |
-| Power | figure for the IR check | 195.6 mW at TT on the bench's workload | run 030 sign-off power check |
-| Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 030 sign-off ir check |
+| Standard cells | about 50,000 planned | 121,452 placed, 137,374 after both ECO rounds | run 030 placement (kept in run 032), run 032 layout check |
+| Utilization | 50% at placement | 50% placed, 53.0% after both ECO rounds (fill left out) | run 030 placement, run 032 layout check |
+| SLVT share | at most 32% | 1.9% of 137,374 cells | run 032 layout check |
+| Die area | at most 71,900 um2 | 71,824 um2 | run 032 sign-off goals |
+| Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 032 layout check |
+| No geometry above M7 | none | none in 1,691,593 shapes | run 032 GDS layer check |
+| Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations after each ECO round; sign-off routing check passes | run 032 |
+| DRC | no class beyond a stock block's | pass | run 032 sign-off drc check |
+| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 032 sign-off lvs check |
+| Placement, grid, parasitics, corners | pass | pass | run 032 sign-off checks |
+| Macros | pass | pass | run 032 sign-off macros check |
+| Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.6 ps setup and -1.4 ps hold of the flat block at SS and FF (tolerance 5 ps) | run 032 `make views` |
+| Power | figure for the IR check | 195.7 mW at TT on the bench's workload | run 032 sign-off power check |
+| Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 032 sign-off ir check |
 
 Open items are listed in `signoff/pending`. The read workload misses its
 target because the read-return buffers' fixed phase gives each port one
@@ -71,30 +80,45 @@ line only every four cycles and offer only their oldest line, leave 21% and
 structures were tried; the best within the area that the outline leaves
 reached 798 lines per 1,000 cycles, and none entered the design.
 
-On run 030 the setup, hold, slew and capacitance misses have three causes,
-which its record shows. Each ECO round's full reroute gives every net new
-guides, so the round loses 40 to 50 ps of setup against its own estimates.
-The macro clock lead, tuned to 38 to 45 ps at FF, grows 2.2 to 2.6 times at
-SS, where the register-to-macro paths pay for it. The tree stage's port
-register step moves level-6 register buffers onto later nets, so registers
-beside the port registers are clocked late with them. A trial third round
-that kept the routed nets' guides (run 031) lost 0.93 ns of TNS in routing,
-where the second round lost 2.70 ns.
+Run 032 went after the causes of run 030's misses, which its record lists
+with their figures. What it left has these causes. Every setup miss ends at
+read_buffer0's write data, from the members' response read pointers
+through seven wire repeaters across the block. That macro's branch is held
+against its earliest feeding register, which sits about 30 ps before the
+mean of its 2,114 feeders at FF (run 030), while the worst paths start near
+the mean. At SS its clock stands 116 ps ahead of the earliest feeder, and
+further ahead of the registers that launch the worst paths. The hold
+misses are port inputs into registers under the level-6 tree buffer that
+the tree stage's port step had moved onto a later net. The two slew pins
+are 0.6 ps over after a repair with a 10% margin. Main has a fix at each
+cause since, none of them yet through a run from an empty build folder:
+the swap stage (setup met at sign-off in run 033), the tree stage that no
+longer moves such a buffer (run 034), and margins of 20% for slew and 5 ps
+for hold in the ECO.
 
 The timing ECO runs twice, each round on the routed and filled database of
-the one before. A round times on the SPEF of the routed database, with
-placement estimates for the nets it changes. It splits buffered tie nets,
-adds the reset delay cells and port input buffers, and brings each macro
-branch to 38 to 45 ps ahead at FF with delay cells or a move to an earlier
-tap of the register tree. It then moves the loads of setup-failing paths
-ahead of hold cells that their hold slack does not need, runs repair_design
-for slew, repairs setup and then hold, and puts HB1 delay cells ahead of
-the hold endpoints that repair leaves. Every wire is then removed, every
-net is routed globally and in detail, the database is written before
-extraction, and a fill stage swaps the branch buffers of branches under
-38 ps to SLVT. The earlier ECO, which timed on an incremental global route,
-stopped on run 024's database (EST-0005). With the full reroute, one round
-on that database took TNS at SS from -17.6 to -1.25 ns (run 028).
+the one before, and a threshold swap stage follows. A round times on the
+SPEF of the routed database, with placement estimates for the nets it
+changes at 1.2 times the platform's wire capacitance, the median gap to
+extraction on run 030's nets of 60 to 200 um. It splits buffered tie nets,
+adds the reset delay cells of both reset synchronizers and the port input
+buffers, and brings each macro branch to 36 to 43 ps ahead at FF with delay
+cells (in SLVT where LVT overshoots) or a move to an earlier tap of the
+register tree. It then moves the loads of setup-failing paths ahead of hold
+cells that their hold slack does not need, repairs slew with the scan
+ports' case analysis lifted, repairs setup with a 10 ps margin and then
+hold, puts HB1 delay cells ahead of the hold endpoints that repair leaves,
+and repairs slew again. The first round routes every net again, globally
+and in detail. The second keeps the global route of every net that it
+leaves alone, and in run 032 it lost 14 ps between its estimates and the
+route, where run 030's second round lost 51 ps. The database is written
+before extraction, and a fill stage swaps the branch buffers of branches
+under 35.5 ps to SLVT. The swap stage takes the better round by setup WNS
+and swaps cells between LVT and SLVT, which share a footprint, so no net
+is routed again: the clock driver of a register over 55 ps of clock slew
+at SS, cells on failing setup paths to SLVT and cells on failing hold paths
+to LVT. The earlier ECO, which timed on an incremental global route,
+stopped on run 024's database (EST-0005).
 
 The macro branch wires carry BUFx12 repeaters at most 50 um apart, and the
 clock tree stage moves port registers' clock drivers only onto tree nets
@@ -161,8 +185,8 @@ placement with its stage and floorplan checks, `signoff run --early` on the
 placed database and the four-state check. Other targets: `make flow-place`
 (placement with repair), `make model` (Murphi models, outside CI, about eight
 minutes), `make backend` (scan chains, clock tree, global and detailed
-routing, two rounds of the timing ECO on extracted parasitics, the hand-off
-views and the project's layout checks), `make backend-eco` (the back end
+routing, two rounds of the timing ECO on extracted parasitics, the
+threshold swap stage, the hand-off views and the project's layout checks), `make backend-eco` (the back end
 through both ECO rounds), `make views` (hand-off views and their checks),
 `make read-counts` (idle DRS cycles of the read workload by reason),
 `make scan-sim` (the shift simulation of the final
