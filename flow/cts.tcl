@@ -102,6 +102,54 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -apply_ndr none -repair_clock_nets
 
+# Registers on tree nets
+# The builder can hang a register on a net that also drives clock buffers. The
+# global router gives the clock layer range only to clock nets that clock no
+# register, so such a net is routed in the signal range like a leaf net. In
+# run 035 the net of clkbuf_6_28_0_core_clk_regs carried one register and 14
+# leaf buffers: after routing, the register's clock pin read 87.0 ps of slew at
+# TT against sign-off's 60 ps, and the leaf buffers' inputs 20 to 86 ps, which
+# spread their arrivals over 26 ps at TT. Each such register moves to the net
+# of the nearest buffer on the same net that clocks registers, so that a tree
+# net drives clock cells only.
+set register_nets [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
+  dict lappend register_nets [[$iterm getNet] getName] $iterm
+}
+set moved_registers 0
+dict for {name iterms} $register_nets {
+  set net [$block findNet $name]
+  set targets {}
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    set inst [$load getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [dict exists $register_nets [$output getName]]} {
+      lappend targets [list $output {*}[$inst getLocation]]
+    }
+  }
+  if {![llength $targets]} continue
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach target $targets {
+      lassign $target output target_x target_y
+      set distance [expr {abs($target_x - $x) + abs($target_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $output
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_registers
+  }
+}
+puts "cts: $moved_registers registers moved from tree nets to leaf nets"
+
 # Constrain again with the tree in place, so that the port budgets count from
 # the registers' mean arrival and the macros lose their planned ideal offset.
 unset_clock_latency [find_pins [join [dict values $macro_clock_pins]]]

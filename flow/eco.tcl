@@ -496,12 +496,17 @@ close $surplus_log
 puts "eco: $bypassed loads moved ahead of surplus hold cells"
 report_slack $reports/slack_surplus.txt
 
-# Setup first, then hold with the hold buffers freed. The hold margin of 5 ps
-# covers the route: with 2 ps, four endpoints ended 0.2 to 2.8 ps short at FF
-# after run 032's second round.
+# Setup first, then hold with the hold buffers freed. The hold margin covers
+# the route, which lays every clock net again: with 2 ps, four endpoints ended
+# 0.2 to 2.8 ps short at FF after run 032's second round, and with 5 ps, ten
+# scan paths between the clock gates of member queue 0 went from 6.3 to 8.1 ps
+# at the start of run 035's second round to -3.4 to -0.2 ps after its route,
+# which moved their capture clocks 7.5 ps later (a leaf net of the macro tree
+# ahead of one gate read 47.5 ps where it had read 41.4 ps).
+set hold_margin 10.0
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 6 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 set_dont_use [get_lib_cells */HB*]
 
 # Hold endpoints left by the repair
@@ -513,7 +518,7 @@ set_dont_use [get_lib_cells */HB*]
 # pin, and a re-read slack then loses the wire delay of that net.
 set hold_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 set hold_endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max 2 -group_path_count 2000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
   lappend hold_endpoints [get_full_name [get_property $path endpoint]]
 }
 set hold_plan {}
@@ -522,7 +527,7 @@ foreach name [lsort -unique $hold_endpoints] {
   if {![llength $pin]} continue
   set hold_slack [get_property $pin slack_min]
   set setup_slack [get_property $pin slack_max]
-  set count [expr {min(3, int(ceil((4.0 - $hold_slack) / 10.0)))}]
+  set count [expr {min(3, int(ceil(($hold_margin + 2.0 - $hold_slack) / 10.0)))}]
   while {$count > 0 && $setup_slack - 25.0 * $count < 40.0} {
     incr count -1
   }
