@@ -370,3 +370,13 @@ its record.
      - 0
      - \-
      - Tree stage without subtree moves, routed estimates raised
+   * - 035
+     - 5dc65c0
+     - ``make signoff`` from an empty build folder: both ECO rounds, swap stage, own checks, views and the whole sign-off run
+     - +1.4
+     - 0
+     - -3.4
+     - 0
+     - 0
+     - \-
+     - Whole run from an empty build folder

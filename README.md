@@ -7,10 +7,10 @@ banked tracker, and issues them to four DDR5 channel controllers. It is one
 flat block on ASAP7 with M8 and M9 removed, at 900 MHz, with 24 SRAM macros.
 The design is not signed off.
 
-![Routed layout of run 032 after both ECO rounds, without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
+![Routed layout of run 035 after both ECO rounds, without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the DEF of run
-032's final database.
+035's final database.
 
 ## Status
 
@@ -19,56 +19,53 @@ specification), with one change since: the tracker banks read their
 completion head's payload whenever the port is free, which took the worst
 setup path of run 023 out of the design. From run 024 the layout takes the
 outline derived at the freeze, a core of 222.8 um by 311.9 um (die 227.1 um
-by 316.2 um, 71,824 um2), 49.8% full at placement.
+by 316.2 um, 71,824 um2), 50% full at placement.
 
-The latest complete run is run 032 (commit c18d4de), a `make signoff` in a
-build folder that held run 030, whose stages through the detailed route had
-the same input hashes and were kept. It ran both ECO rounds again, every own
-check, the hand-off views and the whole sign-off run, recorded in
-`runs/signoff.csv`. It is not a run from an empty build folder. The figures
-below come from that run and from the project's own checks on the same
-database, unless a row names another run. The run ended in SIGNOFF FAIL.
-24 checks passed, slack, clocks and electrical failed, and goals stayed
-open on the read-return figure. The removal and capacitance misses of run
-030 are gone, so their pending rows failed as stale and have been taken
-out of the list.
+The latest run is run 035 (commit 5dc65c0), a `make signoff` from an empty
+build folder: synthesis, the whole back end with both ECO rounds and the
+threshold swap stage, every own check, the hand-off views and the sign-off
+run. Setup is met at sign-off (+1.4 ps at SS) and slew and capacitance are
+within their limits, but hold misses by 3.4 ps at FF on scan paths and one
+register clock pin reads 87.0 ps of clock slew at TT against the clocks
+check's 60 ps, so the run cannot pass. The figures below come from run 035
+(its back-end reports, its own checks and the timing reports of its
+sign-off run) unless a row names another run; rows that name run 032 come
+from that run's whole sign-off run, since run 035's had not ended when
+they were written.
 
-Main has moved on since c18d4de, and no run of main has gone from an empty
-build folder through sign-off. The threshold swap stage that now follows
-the ECO rounds met setup at sign-off on run 032's database (run 033, slack
-and electrical checks only). The tree stage no longer moves a buffer that
-drives other clock buffers, and the global route stage times on raised
-capacitance (run 034, a trial through the detailed route). Figures name the
-run that made them; runs are recorded in `runs/`, and `signoff/pending`
-lists every miss with its figure.
+Main has moved on since 5dc65c0 with a fix at each of run 035's two
+causes, not yet through a run from an empty build folder: the tree stage
+moves a register that the tree builder hung on a net of clock buffers to a
+leaf net, and the ECO repairs hold with a 10 ps margin. Runs are recorded
+in `runs/`, and `signoff/pending` lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -20.6 ps, 25 of 46,700 endpoints (TNS -0.16 ns), all into read_buffer0's write data; +0.2 ps after the threshold swap stage | run 032 sign-off slack check; run 033 sign-off slack check |
-| Hold, both modes | met at sign-off | -2.4 ps at FF, 4 of 46,698 endpoints, worst from the port cxl1_m2s_rwd_data[1]; met at TT and SS; -3.3 ps at FF on 2 endpoints after the swap stage | run 032 sign-off slack check; run 033 |
+| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | met, +1.4 ps, worst into read_buffer0.beat0_ram.ram/wd_in[201] | run 035 sign-off timing report (func, SS) |
+| Hold, both modes | met at sign-off | -3.4 ps at FF in both modes, scan inputs in member queue 0 fed straight from another entry under another clock gate; +3.1 ps at TT, met at SS | run 035 sign-off timing reports |
 | Removal in the shift mode | met | met | run 032 sign-off slack check |
-| Slew and capacitance | Liberty and SDC limits | slew: 2 pins at 320.6 ps against 320 ps at SS, both modes, met at TT and FF; capacitance met | run 032 sign-off electrical check |
-| Clock slew | sign-off's limit, 60 ps at TT | the sign-off clocks check fails on one pin, ingress1.buffer_write_data[177]_reg/CLK at 60.5 ps at TT in both modes; the own check reads register clock pins at most 60.5 ps at TT (66.0 ps at SS, the one register on a level-6 tree net), 59.1 ps at TT after the swap stage, and macro clock pins 79.7 ps at TT | run 032 sign-off clocks check and `scripts/check_clock_tree.tcl` with the extracted SPEF; run 033 |
-| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 35.7 to 59.7 ps on the final layout (55.5 to 135.5 ps at SS) | run 032 `scripts/check_clock_tree.tcl`, extracted |
-| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 24.1 ps at SS, estimated wires | run 030 clock tree stage, kept in run 032 |
+| Slew and capacitance | Liberty and SDC limits | met: slew at most 290.5 ps at SS against 320 ps, capacitance at most 15.9 fF against 23.0 fF | run 035 sign-off timing reports |
+| Clock slew | sign-off's limit, 60 ps at TT | 87.0 ps at TT (89.1 ps at SS) at ingress1.buffer_write_data[177]_reg/CLK, the one register on a net of 14 leaf buffers, which the global router laid in the signal layers; macro clock pins at most 71.3 ps at TT | run 035 `scripts/check_clock_tree.tcl` on the final layout |
+| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 35.8 to 65.6 ps on the final layout (81.5 to 117.6 ps at SS) | run 035 `scripts/check_clock_tree.tcl`, extracted |
+| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 24.3 ps at SS, estimated wires | run 035 clock tree stage |
 | Issue latency without contention | at most 7 cycles | 6 | run 032 sign-off goals (`+test=latency`) |
 | M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 032 sign-off goals |
 | DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 032 sign-off goals; counts from run 025 |
 | Bench, coverage, mutants | pass | bench 14 of 14, coverage 5 of 5, mutants 5 of 5 | run 032 sign-off checks |
 | Proofs, crossings, gate-level runs | pass | equiv and rtl 6 of 6 each, structure 7 of 7, crossings 8 of 8, gatesim 20 of 20 on the routed netlist | run 032 sign-off checks |
 | Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 898b6b7 |
-| Standard cells | about 50,000 planned | 121,452 placed, 137,374 after both ECO rounds | run 030 placement (kept in run 032), run 032 layout check |
-| Utilization | 50% at placement | 50% placed, 53.0% after both ECO rounds (fill left out) | run 030 placement, run 032 layout check |
-| SLVT share | at most 32% | 1.9% of 137,374 cells | run 032 layout check |
+| Standard cells | about 50,000 planned | 121,452 placed, 140,379 after both ECO rounds | run 035 placement and layout check |
+| Utilization | 50% at placement | 50% placed, 53.5% after both ECO rounds (fill left out) | run 035 placement and layout check |
+| SLVT share | at most 32% | 2.3% of 140,379 cells | run 035 layout check |
 | Die area | at most 71,900 um2 | 71,824 um2 | run 032 sign-off goals |
-| Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 032 layout check |
-| No geometry above M7 | none | none in 1,691,593 shapes | run 032 GDS layer check |
-| Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations after each ECO round; sign-off routing check passes | run 032 |
+| Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 035 layout check |
+| No geometry above M7 | none | none in 1,716,323 shapes | run 035 GDS layer check |
+| Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations after the first route and each ECO round | run 035 stage logs |
 | DRC | no class beyond a stock block's | pass | run 032 sign-off drc check |
 | LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 032 sign-off lvs check |
 | Placement, grid, parasitics, corners | pass | pass | run 032 sign-off checks |
 | Macros | pass | pass | run 032 sign-off macros check |
-| Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.6 ps setup and -1.4 ps hold of the flat block at SS and FF (tolerance 5 ps) | run 032 `make views` |
+| Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.7 ps setup and -1.6 ps hold of the flat block at SS and FF (tolerance 5 ps) | run 035 `make views` |
 | Power | figure for the IR check | 195.7 mW at TT on the bench's workload | run 032 sign-off power check |
 | Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 032 sign-off ir check |
 
@@ -80,21 +77,17 @@ line only every four cycles and offer only their oldest line, leave 21% and
 structures were tried; the best within the area that the outline leaves
 reached 798 lines per 1,000 cycles, and none entered the design.
 
-Run 032 went after the causes of run 030's misses, which its record lists
-with their figures. What it left has these causes. Every setup miss ends at
-read_buffer0's write data, from the members' response read pointers
-through seven wire repeaters across the block. That macro's branch is held
-against its earliest feeding register, which sits about 30 ps before the
-mean of its 2,114 feeders at FF (run 030), while the worst paths start near
-the mean. At SS its clock stands 116 ps ahead of the earliest feeder, and
-further ahead of the registers that launch the worst paths. The hold
-misses are port inputs into registers under the level-6 tree buffer that
-the tree stage's port step had moved onto a later net. The two slew pins
-are 0.6 ps over after a repair with a 10% margin. Main has a fix at each
-cause since, none of them yet through a run from an empty build folder:
-the swap stage (setup met at sign-off in run 033), the tree stage that no
-longer moves such a buffer (run 034), and margins of 20% for slew and 5 ps
-for hold in the ECO.
+Run 035 met setup and the slew and capacitance limits at sign-off, where
+run 032 missed them. What it left has these causes, each read from its
+final layout (its record has the figures). The clock slew miss is a
+register that the tree builder hung on a trunk net beside 14 leaf buffers:
+the global router gives the clock layers only to clock nets that clock no
+register, so that net was laid in the signal layers, and its leaf buffers'
+inputs read 20 to 86 ps at TT too. The hold misses are scan paths in member
+queue 0 between entries under different clock gates. They had 6.3 to 8.1 ps
+at the start of the second ECO round, above its 5 ps margin, and lost up to
+9.7 ps when its route laid the clock nets again. Main moves such registers
+to a leaf net in the tree stage and repairs hold with a 10 ps margin.
 
 The timing ECO runs twice, each round on the routed and filled database of
 the one before, and a threshold swap stage follows. A round times on the
@@ -107,11 +100,12 @@ cells (in SLVT where LVT overshoots) or a move to an earlier tap of the
 register tree. It then moves the loads of setup-failing paths ahead of hold
 cells that their hold slack does not need, repairs slew with the scan
 ports' case analysis lifted, repairs setup with a 10 ps margin and then
-hold, puts HB1 delay cells ahead of the hold endpoints that repair leaves,
+hold with a 10 ps margin, puts HB1 delay cells ahead of the hold endpoints
+that repair leaves under that margin,
 and repairs slew again. The first round routes every net again, globally
 and in detail. The second keeps the global route of every net that it
-leaves alone, and in run 032 it lost 14 ps between its estimates and the
-route, where run 030's second round lost 51 ps. The database is written
+leaves alone; in run 035 it lost 22 ps of setup between its estimates and
+the route (14 ps in run 032, 51 ps in run 030's full reroute). The database is written
 before extraction, and a fill stage swaps the branch buffers of branches
 under 35.5 ps to SLVT. The swap stage takes the better round by setup WNS
 and swaps cells between LVT and SLVT, which share a footprint, so no net
@@ -123,7 +117,9 @@ stopped on run 024's database (EST-0005).
 The macro branch wires carry BUFx12 repeaters at most 50 um apart, and the
 clock tree stage moves port registers' clock drivers only onto tree nets
 without register loads, which the global router keeps on M4 and M5 as the
-stages estimate them. On run 024's routed layout, without either, the macro
+stages estimate them. For the same reason it moves any register that the
+tree builder hangs on a net of clock buffers to the nearest leaf net below
+that net. On run 024's routed layout, without either, the macro
 offsets at FF spread from 21 to 88 ps, and member 3's response registers
 were clocked 107 ps after the mean. On run 029's they spread from 34.9 to
 61.7 ps before its ECO.
