@@ -122,15 +122,15 @@ The check times the flat block from the netlist and parasitics views, and
 the model in a top level of its own, from the same functional constraints.
 Both sides count the port budgets from the clock edge at the port, since
 the model has no register to refer to, and both leave out the derates. The
-worst setup and hold slack of every port is then compared. On run 032 the
-models matched the flat block on 3,859 ports within 1.6 ps at SS and
-1.5 ps at FF. The resets and the 40 inputs that drive nothing are not
+worst setup and hold slack of every port is then compared. On run 035 the
+models matched the flat block on 3,859 ports within 1.7 ps at SS and
+1.6 ps at FF. The resets and the 40 inputs that drive nothing are not
 compared.
 
 Outline and pins
 ----------------
 
-The die is 227.12 um wide and 316.24 um tall (run 032), with the core inset by
+The die is 227.12 um wide and 316.24 um tall (runs 032 and 035), with the core inset by
 2.16 um on every side. The block has no I/O cells, and it owns the M1 to
 M7 tracks over its whole area. Pins lie on the die edge.
 
@@ -158,9 +158,10 @@ Clocks
 core_clk (1.111 ns) and fabric_clk (2.5 ns) are asynchronous to each
 other, and the block has its own tree for each. Both clocks must run during
 a reset, because the registers use the synchronized reset synchronously.
-The insertion delays below are those of the final layout of run 032, with
+The insertion delays below are those of the final layout of run 035, with
 its extracted parasitics, from the clock port to the clock pins, rising
-edge.
+edge. The range covers every clock pin, macros included; the mean is taken
+over the registers, and it is the arrival from which the port budgets count.
 
 .. list-table::
    :header-rows: 1
@@ -169,19 +170,19 @@ edge.
    * - Clock
      - FF (ps)
      - SS (ps)
-     - Registers that feed the macros, average
+     - Mean at the registers, FF and SS (ps)
    * - core_clk
-     - 224 to 386
-     - 335 to 588
-     - 275 ps at FF, 496 ps at SS
+     - 222 to 372
+     - 338 to 570
+     - 328 and 516 (21,226 registers)
    * - fabric_clk
-     - 66 to 88
-     - 110 to 142
-     -
+     - 66 to 87
+     - 109 to 141
+     - 83 and 135 (247 registers)
 
-The macros are clocked from an earlier branch of core_clk, 36 to 60 ps
-ahead of the registers that feed them at FF (56 to 136 ps at SS). That offset is inside the
-block, and the chip does not see it.
+The macros are clocked from an earlier branch of core_clk, 36 to 66 ps
+ahead of the earliest register that feeds each of them at FF (82 to 118 ps
+at SS). That offset is inside the block, and the chip does not see it.
 
 Port timing
 -----------
@@ -248,8 +249,10 @@ Not signed off
 
 The block is not yet signed off. The open items, each with its figure, are
 listed in ``signoff/pending`` and summarized in the README. The latest
-layout (run 032) is routed on the derived outline through both timing ECO
-rounds. At sign-off it still misses setup by up to 21 ps (TNS 0.16 ns), all
-into read_buffer0's write data, hold by up to 2.4 ps at FF at four endpoints,
-one register's clock slew by 0.5 ps at TT, and slew by 0.6 ps on two pins.
-On the derived outline the block draws 195.7 mW at TT (run 032).
+layout (run 035, from an empty build folder) is routed on the derived
+outline through both timing ECO rounds and the threshold swap stage. It
+meets setup, slew and capacitance at sign-off, and misses hold by up to
+3.4 ps at FF on scan paths inside the block and clock slew by 27 ps at TT
+on one register. The power and IR figures above come from the runs named
+with them, since run 035's sign-off run had not ended when these notes were
+written.
