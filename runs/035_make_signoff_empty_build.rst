@@ -105,14 +105,15 @@ buffers 20.4 to 85.9 ps, their arrivals spread over 26 ps. One other net
 and eight leaf buffers) has the same shape. Run 032's 60.5 ps at TT came
 from the same register.
 
-Hold. The eleven endpoints are scan inputs in member queue 0 whose data
-comes straight from another entry's output (``entries[392]`` to
-``entries[210]``), launched and captured under different clock gates. At
-the start of round 2 they had 6.3 to 8.1 ps at FF, above the 5 ps margin,
-so neither repair touched them. The round's route laid every clock net
-again: the leaf net of ``clkbuf_leaf_31_core_clk``, ahead of the capturing
-gate, went from 41.4 to 47.5 ps, the capture clock arrived 7.5 ps later
-and the launch 1.9 ps earlier, and the paths ended at -3.4 to -0.2 ps.
+Hold. The ten endpoints that sign-off counts are scan inputs in member
+queue 0 whose data comes straight from another entry's output
+(``entries[392]`` to ``entries[210]``), launched and captured under
+different clock gates. At the start of round 2 they had 6.3 to 8.1 ps at
+FF, above the 5 ps margin, so neither repair touched them. The round's
+route laid every clock net again: the leaf net of
+``clkbuf_leaf_31_core_clk``, ahead of the capturing gate, went from 41.4 to
+47.5 ps, the capture clock arrived 7.5 ps later and the launch 1.9 ps
+earlier, and the paths ended at -3.4 to -0.2 ps.
 
 Sign-off
 --------
