@@ -235,12 +235,12 @@ derived outline. Each bump needs a
 pad of at least 16 um square joined to every M7 strap of its rail beneath
 it. The bump centres are those of ``signoff/foggia_brg.power.toml``, where
 each pad shows as its feed points along the straps. On the bench's workload
-the block draws 195.8 mW at TT (run 020). The SRAM macros take 144.8 mW of
+the block draws 196.1 mW at TT (run 035). The SRAM macros take 144.8 mW of
 it, their Liberty power plus the specification's full-load figures of 3, 2
 and 3 mW per tag, payload and buffer macro.
 
 The static drop inside the block is 1.77% on VDD and 1.81% on VSS with those
-pads on the derived outline (runs 030 and 032; 2.3% and 1.8% on the earlier outline,
+pads on the derived outline (runs 030, 032 and 035; 2.3% and 1.8% on the earlier outline,
 run 020). The chip's share of the drop budget is what is left of the
 3% after these figures, since the drops of the levels add.
 
@@ -253,6 +253,4 @@ layout (run 035, from an empty build folder) is routed on the derived
 outline through both timing ECO rounds and the threshold swap stage. It
 meets setup, slew and capacitance at sign-off, and misses hold by up to
 3.4 ps at FF on scan paths inside the block and clock slew by 27 ps at TT
-on one register. The power and IR figures above come from the runs named
-with them, since run 035's sign-off run had not ended when these notes were
-written.
+on one register.

@@ -118,10 +118,43 @@ earlier, and the paths ended at -3.4 to -0.2 ps.
 Sign-off
 --------
 
-The sign-off run began at 19:06 and had not ended when this record was
-written; what follows is read from the timing reports that it had written
-(``build/signoff/foggia_brg/timing``). Setup is met: +1.4 ps at SS in the
-functional mode, worst into ``read_buffer0.beat0_ram.ram/wd_in[201]``.
-Hold misses by 3.4 ps at FF in both modes (met at TT, +3.1 ps, and SS).
-The clock slew of 87.0 ps at TT is over the clocks check's 60 ps, so the
-run cannot pass.
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1770 s
+   FAIL  electrical   13 of 14 items passed, 1770 s
+           fail pending/slew/*: nothing fails under the pending row
+   FAIL  slack        43 of 46 items passed, 1772 s
+           fail pending/setup/func/SS: nothing fails under the pending row
+           fail hold/func/FF: -0.003395 ns (at least 0),
+                tracker.member_queue[0].queue.entries[392]_reg/QN to
+                tracker.member_queue[0].queue.entries[210]_reg/SI;
+                10 of 46698 endpoints miss, by 0.02048 ns in all [open: ...]
+           fail hold/shift/FF: the same [open: ...]
+   PASS  power        4 of 4 items passed, 2005 s
+   PASS  exceptions   3 of 3 items passed, 6735 s
+   OPEN  clocks       14 of 16 items passed, 6735 s
+           fail slew/func/TT: 86.969 ps (at most 60),
+                ingress1.buffer_write_data[177]_reg/CLK; 1 of 21473 pins over [open: ...]
+           fail slew/shift/TT: the same [open: ...]
+   PASS  ir           2 of 2 items passed, 7263 s
+   PASS  macros       15 of 15 items passed, 7311 s
+   PASS  routing      7 of 7 items passed, 7607 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail bench_read_lines_per_kcycle: 735 (at least 998) [open: ...]
+   SIGNOFF FAIL foggia_brg (not signed off): 24 passed; failed: slack,
+   electrical; open: clocks, goals
+
+The sign-off run took 2 hours 7 minutes (run 032: 3 h 6 min). Setup is met
+at SS (+1.4 ps) and slew and capacitance are within their limits, so the
+pending rows that this run read from 5dc65c0 for setup and slew failed as
+stale and are out of the list on main. The hold and clock slew misses
+stood under pending rows of run 032 and read open. Lock, size, structure,
+bench, design, placement, equiv, coverage, crossings, gatesim, mutants,
+lvs, rtl, drc, grid, parasitics, corners, power, exceptions, constrained,
+sdc, ir, macros and routing passed. Power is 196.1 mW at TT on the bench's
+workload (144.8 mW of it in the macros), the static drop 1.77% on VDD
+(12.4 mV) and 1.81% on VSS (12.7 mV). Removal in the shift mode is met by
+36.4 ps at FF. The port registers' clock arrivals stand within 50.8 ps of
+the mean at SS against the clocks check's 55.6 ps, worst
+``ingress1.buffer_write_data[158]_reg``, a register under the slow trunk
+net of the clock slew miss. ``runs/signoff.csv`` was recorded from this run.

@@ -27,11 +27,13 @@ threshold swap stage, every own check, the hand-off views and the sign-off
 run. Setup is met at sign-off (+1.4 ps at SS) and slew and capacitance are
 within their limits, but hold misses by 3.4 ps at FF on scan paths and one
 register clock pin reads 87.0 ps of clock slew at TT against the clocks
-check's 60 ps, so the run cannot pass. The figures below come from run 035
-(its back-end reports, its own checks and the timing reports of its
-sign-off run) unless a row names another run; rows that name run 032 come
-from that run's whole sign-off run, since run 035's had not ended when
-they were written.
+check's 60 ps. The sign-off run ended in SIGNOFF FAIL: 24 checks passed,
+clocks and goals stayed open on their pending rows (clock slew, the
+read-return figure), and slack and electrical failed on the hold miss and
+on the pending rows for setup and slew, which nothing failed any more and
+which are now out of the list. The figures below come from run 035 (its
+back-end reports, its own checks and its sign-off run, recorded in
+`runs/signoff.csv`) unless a row names another run.
 
 Main has moved on since 5dc65c0 with a fix at each of run 035's two
 causes, not yet through a run from an empty build folder: the tree stage
@@ -41,33 +43,33 @@ in `runs/`, and `signoff/pending` lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | met, +1.4 ps, worst into read_buffer0.beat0_ram.ram/wd_in[201] | run 035 sign-off timing report (func, SS) |
-| Hold, both modes | met at sign-off | -3.4 ps at FF in both modes, scan inputs in member queue 0 fed straight from another entry under another clock gate; +3.1 ps at TT, met at SS | run 035 sign-off timing reports |
-| Removal in the shift mode | met | met | run 032 sign-off slack check |
-| Slew and capacitance | Liberty and SDC limits | met: slew at most 290.5 ps at SS against 320 ps, capacitance at most 15.9 fF against 23.0 fF | run 035 sign-off timing reports |
-| Clock slew | sign-off's limit, 60 ps at TT | 87.0 ps at TT (89.1 ps at SS) at ingress1.buffer_write_data[177]_reg/CLK, the one register on a net of 14 leaf buffers, which the global router laid in the signal layers; macro clock pins at most 71.3 ps at TT | run 035 `scripts/check_clock_tree.tcl` on the final layout |
+| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | met, +1.4 ps, worst into read_buffer0.beat0_ram.ram/wd_in[201] | run 035 sign-off slack check |
+| Hold, both modes | met at sign-off | -3.4 ps at FF in both modes on 10 of 46,698 endpoints, scan inputs in member queue 0 fed straight from another entry under another clock gate; met at TT (+3.1 ps) and SS | run 035 sign-off slack check |
+| Removal in the shift mode | met | met, +36.4 ps at FF | run 035 sign-off slack check |
+| Slew and capacitance | Liberty and SDC limits | met: slew at most 290.5 ps at SS against 320 ps, capacitance at most 15.9 fF against 23.0 fF | run 035 sign-off electrical check |
+| Clock slew | sign-off's limit, 60 ps at TT | 87.0 ps at TT (89.1 ps at SS) at ingress1.buffer_write_data[177]_reg/CLK, the one register on a net of 14 leaf buffers, which the global router laid in the signal layers; macro clock pins at most 71.3 ps at TT | run 035 sign-off clocks check; `scripts/check_clock_tree.tcl` on the final layout |
 | Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 35.8 to 65.6 ps on the final layout (81.5 to 117.6 ps at SS) | run 035 `scripts/check_clock_tree.tcl`, extracted |
-| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | worst clock net 24.3 ps at SS, estimated wires | run 035 clock tree stage |
-| Issue latency without contention | at most 7 cycles | 6 | run 032 sign-off goals (`+test=latency`) |
-| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 032 sign-off goals |
-| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 032 sign-off goals; counts from run 025 |
-| Bench, coverage, mutants | pass | bench 14 of 14, coverage 5 of 5, mutants 5 of 5 | run 032 sign-off checks |
-| Proofs, crossings, gate-level runs | pass | equiv and rtl 6 of 6 each, structure 7 of 7, crossings 8 of 8, gatesim 20 of 20 on the routed netlist | run 032 sign-off checks |
+| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | 50.8 ps at SS on the final layout, worst ingress1.buffer_write_data[158]_reg under the slow trunk net (24.3 ps on the tree stage's estimates) | run 035 sign-off clocks check; run 035 clock tree stage |
+| Issue latency without contention | at most 7 cycles | 6 | run 035 sign-off goals (`+test=latency`) |
+| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 035 sign-off goals |
+| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 035 sign-off goals; counts from run 025 |
+| Bench, coverage, mutants | pass | bench 14 of 14, coverage 5 of 5, mutants 5 of 5 | run 035 sign-off checks |
+| Proofs, crossings, gate-level runs | pass | equiv and rtl 6 of 6 each, structure 7 of 7, crossings 8 of 8, gatesim 20 of 20 on the routed netlist | run 035 sign-off checks |
 | Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 898b6b7 |
 | Standard cells | about 50,000 planned | 121,452 placed, 140,379 after both ECO rounds | run 035 placement and layout check |
 | Utilization | 50% at placement | 50% placed, 53.5% after both ECO rounds (fill left out) | run 035 placement and layout check |
 | SLVT share | at most 32% | 2.3% of 140,379 cells | run 035 layout check |
-| Die area | at most 71,900 um2 | 71,824 um2 | run 032 sign-off goals |
+| Die area | at most 71,900 um2 | 71,824 um2 | run 035 sign-off goals |
 | Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 035 layout check |
 | No geometry above M7 | none | none in 1,716,323 shapes | run 035 GDS layer check |
 | Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations after the first route and each ECO round | run 035 stage logs |
-| DRC | no class beyond a stock block's | pass | run 032 sign-off drc check |
-| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 032 sign-off lvs check |
-| Placement, grid, parasitics, corners | pass | pass | run 032 sign-off checks |
-| Macros | pass | pass | run 032 sign-off macros check |
+| DRC | no class beyond a stock block's | pass | run 035 sign-off drc check |
+| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 035 sign-off lvs check |
+| Placement, grid, parasitics, corners | pass | pass | run 035 sign-off checks |
+| Macros | pass | pass | run 035 sign-off macros check |
 | Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.7 ps setup and -1.6 ps hold of the flat block at SS and FF (tolerance 5 ps) | run 035 `make views` |
-| Power | figure for the IR check | 195.7 mW at TT on the bench's workload | run 032 sign-off power check |
-| Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 032 sign-off ir check |
+| Power | figure for the IR check | 196.1 mW at TT on the bench's workload | run 035 sign-off power check |
+| Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 035 sign-off ir check |
 
 Open items are listed in `signoff/pending`. The read workload misses its
 target because the read-return buffers' fixed phase gives each port one
