@@ -380,3 +380,13 @@ its record.
      - 0
      - \-
      - Whole run from an empty build folder
+   * - 036
+     - decc06a
+     - trial ``make backend`` from the tree stage on run 035's scan-chain database (own build folder, no sign-off run)
+     - -0.9
+     - -0.002
+     - -7.2
+     - 0
+     - 0
+     - \-
+     - Registers off tree nets and a 10 ps hold margin (trial)

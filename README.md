@@ -38,7 +38,11 @@ back-end reports, its own checks and its sign-off run, recorded in
 Main has moved on since 5dc65c0 with a fix at each of run 035's two
 causes, not yet through a run from an empty build folder: the tree stage
 moves a register that the tree builder hung on a net of clock buffers to a
-leaf net, and the ECO repairs hold with a 10 ps margin. Runs are recorded
+leaf net, and the ECO repairs hold with a 10 ps margin. Trial run 036 took
+them through the back end from run 035's scan-chain database, without a
+sign-off run: the worst register clock slew fell to 37.3 ps at TT, one hold
+endpoint was left at -7.2 ps at FF, and two setup endpoints at -0.9 ps at
+SS on the flow's own extraction. Runs are recorded
 in `runs/`, and `signoff/pending` lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
