@@ -86,8 +86,12 @@ at SS). The check passed.
 Hold. One endpoint is left at -7.2 ps at FF, the scan input of
 ``member3.response_data[440]_reg``; the next is +1.5 ps. Run 035 left ten
 at up to -3.4 ps. Round 1 ended its route at -6.2 ps against run 035's
--18.9 ps. Why this one endpoint fell through both rounds' margin was not
-traced.
+-18.9 ps. The path is the start of chain 14, from the port ``scan_in[14]``
+through an HB4 and a BUFx2 that the repairs added. Its capture clock
+arrives at 373 ps at FF, 80 ps after the mean register arrival from which
+the port's budget counts, because ``clkbuf_leaf_43_core_clk`` takes
+92.8 ps to drive 12.2 fF: a long net to member 3's response skid clock
+gate. Why the rounds' margin did not hold this endpoint was not traced.
 
 Setup. Round 2 lost 19.8 ps between its estimates and the route, where run
 035's round 2 lost 22.4 ps. The two endpoints left after the swaps are
