@@ -97,9 +97,10 @@ Setup. Round 2 lost 19.8 ps between its estimates and the route, where run
 035's round 2 lost 22.4 ps. The two endpoints left after the swaps are
 port inputs from member 2's response port.
 
-The layout check read 53.9% utilization, 143,201 cells and SLVT 2.2%; its
-verdict and the checks after it (GDS layers, scan shift, four-state, views)
-had not ended when this record was written. Not run: the sign-off command
-and anything from an empty build folder. The stages from the tree
+The clock tree check after the tree and on the final layout, the GDS layer
+check (1,724,256 shapes, none above M7) and the layout check (53.9%
+utilization, 143,201 cells, SLVT 2.2%, grid shares 26.3% of M6 and 26.6%
+of M7 tracks) passed. Not run: the scan shift, four-state and view checks,
+the sign-off command, and anything from an empty build folder. The stages from the tree
 on use main's flow at decc06a, which the next run from an empty build
 folder takes as it is.
