@@ -29,9 +29,9 @@ within their limits, but hold misses by 3.4 ps at FF on scan paths and one
 register clock pin reads 87.0 ps of clock slew at TT against the clocks
 check's 60 ps. The sign-off run ended in SIGNOFF FAIL: 24 checks passed,
 clocks and goals stayed open on their pending rows (clock slew, the
-read-return figure), and slack and electrical failed on the hold miss and
-on the pending rows for setup and slew, which nothing failed any more and
-which are now out of the list. The figures below come from run 035 (its
+read-return figure), the hold miss stood under its pending row too, and
+slack and electrical failed on the pending rows for setup and slew, which
+nothing failed any more and which are now out of the list. The figures below come from run 035 (its
 back-end reports, its own checks and its sign-off run, recorded in
 `runs/signoff.csv`) unless a row names another run.
 
