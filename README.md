@@ -48,7 +48,7 @@ in `runs/`, and `signoff/pending` lists every miss with its figure.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core_clk setup at SS, 0.63 V, 100 C | met at sign-off | met, +1.4 ps, worst into read_buffer0.beat0_ram.ram/wd_in[201] | run 035 sign-off slack check |
-| Hold, both modes | met at sign-off | -3.4 ps at FF in both modes on 10 of 46,698 endpoints, scan inputs in member queue 0 fed straight from another entry under another clock gate; met at TT (+3.1 ps) and SS | run 035 sign-off slack check |
+| Hold, both modes | met at sign-off | -3.4 ps at FF in the func and shift modes on 10 of 46,698 endpoints, scan inputs in member queue 0 fed straight from another entry under another clock gate (listed as misses at FF only); met at TT (+3.1 ps) and SS | run 035 sign-off slack check |
 | Removal in the shift mode | met | met, +36.4 ps at FF | run 035 sign-off slack check |
 | Slew and capacitance | Liberty and SDC limits | met: slew at most 290.5 ps at SS against 320 ps, capacitance at most 15.9 fF against 23.0 fF | run 035 sign-off electrical check |
 | Clock slew | sign-off's limit, 60 ps at TT | 87.0 ps at TT (89.1 ps at SS) at ingress1.buffer_write_data[177]_reg/CLK, the one register on a net of 14 leaf buffers, which the global router laid in the signal layers; macro clock pins at most 71.3 ps at TT | run 035 sign-off clocks check; `scripts/check_clock_tree.tcl` on the final layout |
