@@ -13,7 +13,7 @@ module brg_core_ctrl (
   input  logic [23:0]                         commit_limit,
   input  logic                                commit_wrap,
   output logic                                commit_ack,
-  output brg_pkg::decoder_t                   decoder,
+  output brg_pkg::decoder_t                   decoder_next,
   output logic                                range_load,
   output logic [23:0]                         range_base,
   output logic [23:0]                         range_limit,
@@ -79,10 +79,11 @@ module brg_core_ctrl (
     DECOMMIT_DRAIN
   } commit_state_t;
 
-  commit_state_t commit_state;
-  logic          drained;
-  logic          drained_previous;
-  logic          quiet;
+  commit_state_t     commit_state;
+  brg_pkg::decoder_t decoder;
+  logic              drained;
+  logic              drained_previous;
+  logic              quiet;
 
   assign drained = tracker_empty && ingress_busy == 2'b00;
   assign quiet = drained_previous && ingress_busy == 2'b00;
@@ -93,7 +94,6 @@ module brg_core_ctrl (
       commit_ack <= 1'b0;
       hold <= 1'b0;
       drained_previous <= 1'b0;
-      decoder <= '0;
     end else begin
       drained_previous <= hold && drained;
       case (commit_state)
@@ -113,7 +113,6 @@ module brg_core_ctrl (
           end else if (quiet) begin
             commit_state <= IDLE;
             hold <= 1'b0;
-            decoder <= commit_decoder;
             commit_ack <= 1'b1;
           end
         end
@@ -121,7 +120,6 @@ module brg_core_ctrl (
           if (quiet) begin
             commit_state <= IDLE;
             hold <= 1'b0;
-            decoder.committed <= 1'b0;
             commit_ack <= 1'b0;
           end
         end
@@ -142,6 +140,26 @@ module brg_core_ctrl (
   assign range_base = range_commit ? commit_decoder.base : '0;
   assign range_limit = range_commit ? commit_limit : '0;
   assign range_wrap = range_commit && commit_wrap;
+
+  // decoder copy
+  // The tracker registers its own copy from the next value, so its copy changes on the same edge
+  // as ours and as the ingress range copies. A message captured on that edge is decoded in I1 with
+  // the new range and reaches T0 a cycle later, where the tracker forms its member.
+  always_comb begin
+    decoder_next = decoder;
+    if (range_load && range_commit) begin
+      decoder_next = commit_decoder;
+    end else if (range_load) begin
+      decoder_next.committed = 1'b0;
+    end
+    if (!rst_n) begin
+      decoder_next = '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    decoder <= decoder_next;
+  end
 
   // credits after reset
   // No credit goes out until the request synchronizer has settled and, when
@@ -207,6 +225,8 @@ module brg_core_ctrl (
   end
 
   // credit shadow handshake
+  // The snapshot holds through a core reset, because the slave may still take it on a request
+  // it synchronized before the reset. The slave shows zero counts while the core is in reset.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       credit_request <= 1'b0;
@@ -218,7 +238,7 @@ module brg_core_ctrl (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!credit_request && !credit_ack_sync) begin
+    if (rst_n && !credit_request && !credit_ack_sync) begin
       credit_snapshot <= credit_count;
     end
   end

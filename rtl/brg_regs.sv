@@ -8,6 +8,7 @@ module brg_regs #(
 ) (
   input  logic                         fabric_clk,
   input  logic                         rst_n,
+  input  logic                         core_rst_n,
 
   // AHB-Lite
   input  logic                         hsel,
@@ -262,7 +263,11 @@ module brg_regs #(
   end
 
   // credit shadows
-  logic            credit_request_sync;
+  // The shadows read zero while the core is in reset, and no snapshot is taken then. After a
+  // fabric reset the first snapshot offered can date from before the reset, so we acknowledge it
+  // without loading it and take the next one.
+  logic             credit_request_sync;
+  logic             credit_fresh;
   logic [1:0][25:0] credit_shadow;
 
   brg_sync credit_request_sync_stage (
@@ -275,13 +280,20 @@ module brg_regs #(
   always_ff @(posedge fabric_clk) begin
     if (!rst_n) begin
       credit_ack <= 1'b0;
+      credit_fresh <= 1'b0;
       credit_shadow <= '0;
     end else begin
       if (credit_request_sync && !credit_ack) begin
         credit_ack <= 1'b1;
-        credit_shadow <= credit_snapshot;
+        credit_fresh <= 1'b1;
+        if (credit_fresh && core_rst_n) begin
+          credit_shadow <= credit_snapshot;
+        end
       end else if (!credit_request_sync) begin
         credit_ack <= 1'b0;
+      end
+      if (!core_rst_n) begin
+        credit_shadow <= '0;
       end
     end
   end

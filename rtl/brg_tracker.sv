@@ -3,6 +3,8 @@
 // request allocates and issues, allocates as a waiter, or replays together with its port's next request.
 // Member completions queue per bank and read the payload to form the host response, and a waiter
 // woken by that free issues through T0 and T1 like a new request. Two issues per cycle at most.
+// A completion whose port's response queue stays full parks in its bank, so a port whose link
+// withholds S2M credits never holds up the other port's responses.
 module brg_tracker
   import brg_pkg::*;
 #(
@@ -11,7 +13,7 @@ module brg_tracker
   input  logic                     core_clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
-  input  decoder_t                 decoder,
+  input  decoder_t                 decoder_next,
   input  logic [1:0]               req_valid,
   output logic [1:0]               req_ready,
   input  track_req_t               req [2],
@@ -33,7 +35,11 @@ module brg_tracker
   localparam int RESPONSE_DEPTH = 4;
 
   typedef struct packed {
-    logic [28:0]           spare;
+    logic [13:0]           spare;
+    logic                  parked_has_next;
+    logic [6:0]            parked_next;
+    logic                  parked_error;
+    logic [LINE_W-1:0]     parked_line;
     logic [1:0]            member;
     logic                  port;
     logic                  write;
@@ -84,9 +90,9 @@ module brg_tracker
     return index;
   endfunction
 
-  // The decoder is loaded only while the tracker is empty and the ingresses hold, and the first
-  // request after a load reaches T0 a cycle later, so we keep a registered copy in the form that
-  // the member select and the line address need.
+  // Our copy of the decoder, in the form that the member select and the line address need, is
+  // registered from the core's next value, so it changes on the same edge as the core's copy and
+  // the ingress ranges. A request decoded with the new range meets the new copy here.
   logic [7:0]       way_select;
   logic [1:0]       way_bits;
   logic [7:0]       targets;
@@ -94,11 +100,11 @@ module brg_tracker
 
   always_ff @(posedge core_clk) begin
     for (int code = 0; code < 8; code++) begin
-      way_select[code] <= decoder.granularity == 3'(code);
+      way_select[code] <= decoder_next.granularity == 3'(code);
     end
-    way_bits <= decoder.ways;
-    targets <= decoder.targets;
-    low_mask <= (34'd1 << ({2'b00, decoder.granularity} + 5'd2)) - 34'd1;
+    way_bits <= decoder_next.ways;
+    targets <= decoder_next.targets;
+    low_mask <= (34'd1 << ({2'b00, decoder_next.granularity} + 5'd2)) - 34'd1;
   end
 
   function automatic logic [1:0] member_of(logic [DPA_W-1:0] dpa);
@@ -136,6 +142,8 @@ module brg_tracker
   logic                 bank_completion_head_port [NUM_BANKS];
   logic                 bank_completion_head_error [NUM_BANKS];
   logic [LINE_W-1:0]    bank_completion_head_rbuf_line [NUM_BANKS];
+  logic                 bank_completion_head_parked [NUM_BANKS];
+  logic [NUM_BANKS-1:0] bank_writeback_next;
   logic                 bank_completion_grant [NUM_BANKS];
   logic [NUM_BANKS-1:0] bank_payload_free;
   logic [NUM_BANKS-1:0] bank_deferred_next;
@@ -369,7 +377,9 @@ module brg_tracker
       bank_payload_free <= '0;
     end else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        bank_payload_free[bank] <= !bank_deferred_next[bank] && bank_lookup_request[bank] == 2'b00;
+        bank_payload_free[bank] <= !bank_deferred_next[bank]
+                                   && bank_lookup_request[bank] == 2'b00
+                                   && !bank_writeback_next[bank];
       end
     end
   end
@@ -741,6 +751,7 @@ module brg_tracker
   logic [1:0]           pending_valid;
   logic [2:0]           pending_bank [2];
   logic [1:0]           pending_error;
+  logic [1:0]           pending_parked;
   logic [LINE_W-1:0]    pending_rbuf_line [2];
   logic [2:0]           response_count [2];
 
@@ -762,10 +773,33 @@ module brg_tracker
     end
   end
 
+  // A port whose response queue has had no room for seven cycles is stalled, and the banks park
+  // its completions instead of holding them at their queue heads.
+  logic [2:0] no_room_count [2];
+  logic [1:0] response_stalled;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      no_room_count[0] <= '0;
+      no_room_count[1] <= '0;
+      response_stalled <= '0;
+    end else begin
+      for (int port = 0; port < 2; port++) begin
+        if (response_room[port]) begin
+          no_room_count[port] <= '0;
+        end else if (no_room_count[port] != 3'd7) begin
+          no_room_count[port] <= no_room_count[port] + 1'b1;
+        end
+        response_stalled[port] <= !response_room[port] && no_room_count[port] >= 3'd6;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int port = 0; port < 2; port++) begin
       pending_bank[port] <= read_bank[port];
       pending_error[port] <= bank_completion_head_error[read_bank[port]];
+      pending_parked[port] <= bank_completion_head_parked[read_bank[port]];
       pending_rbuf_line[port] <= bank_completion_head_rbuf_line[read_bank[port]];
     end
   end
@@ -801,9 +835,9 @@ module brg_tracker
       incoming.meta_field = payload.meta_field;
       incoming.meta_value = payload.meta_value;
       incoming.ld_id = payload.ld_id;
-      incoming.poison = !payload.write && pending_error[port];
+      incoming.poison = !payload.write && (pending_parked[port] ? payload.parked_error : pending_error[port]);
       incoming.zero_data = 1'b0;
-      incoming.rbuf_line = pending_rbuf_line[port];
+      incoming.rbuf_line = pending_parked[port] ? payload.parked_line : pending_rbuf_line[port];
     end
 
     for (genvar index = 0; index < RESPONSE_DEPTH; index++) begin : entry
@@ -883,7 +917,11 @@ module brg_tracker
       .completion_head_port      (bank_completion_head_port[bank]),
       .completion_head_error     (bank_completion_head_error[bank]),
       .completion_head_rbuf_line (bank_completion_head_rbuf_line[bank]),
+      .completion_head_parked    (bank_completion_head_parked[bank]),
       .completion_grant          (bank_completion_grant[bank]),
+      .response_room             (response_room),
+      .response_stalled          (response_stalled),
+      .writeback_next            (bank_writeback_next[bank]),
       .deferred_next             (bank_deferred_next[bank]),
       .payload_read_data         (bank_payload_read_data[bank]),
       .wake_valid                (bank_wake_valid[bank]),
@@ -894,18 +932,6 @@ module brg_tracker
       .lookup_port               (bank_lookup_port[bank]),
       .entry_busy                (bank_busy[bank])
     );
-  end
-
-  // The registered decoder copy is current whenever a request enters T0.
-  always_ff @(posedge core_clk) begin
-    if (rst_n) begin
-      for (int port = 0; port < 2; port++) begin
-        assert (!(req_valid[port] && req_ready[port])
-                || (way_bits == decoder.ways && targets == decoder.targets
-                    && way_select == 8'(1) << decoder.granularity
-                    && low_mask == (34'd1 << ({2'b00, decoder.granularity} + 5'd2)) - 34'd1));
-      end
-    end
   end
 
   assign empty = t0_valid[0] == '0 && t0_valid[1] == '0 && slot_valid == '0 && bank_busy == '0;

@@ -3,6 +3,8 @@
 // write bypassed in because the array returns the old row when a read and a write share an edge.
 // A completion frees its entry when its payload read is granted, and in the next cycle we wake the
 // other way of that set if it was waiting, then read the waiter's header so T0 can issue it.
+// A completion whose port has no room for its response leaves the queue and parks in its entry,
+// so one port's held responses never hold the other port's.
 module brg_tracker_bank (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -39,7 +41,11 @@ module brg_tracker_bank (
   output logic         completion_head_port,
   output logic         completion_head_error,
   output logic [5:0]   completion_head_rbuf_line,
+  output logic         completion_head_parked,
   input  logic         completion_grant,
+  input  logic [1:0]   response_room,
+  input  logic [1:0]   response_stalled,
+  output logic         writeback_next,
   output logic         deferred_next,
   output logic [63:0]  payload_read_data,
 
@@ -63,6 +69,14 @@ module brg_tracker_bank (
     logic       error;
     logic [5:0] rbuf_line;
   } completion_entry_t;
+
+  // A parked entry keeps, from this bit of its payload row up, its read-return line, error,
+  // link to the entry parked before it and a flag for that link.
+  localparam int PARKED_LSB = 35;
+
+  // parking write, in the cycle after the park
+  logic       writeback_valid;
+  logic [6:0] park_entry;
 
   // entry state, indexed by {set, way}
   logic [127:0] valid;
@@ -93,6 +107,7 @@ module brg_tracker_bank (
   logic [1:0]       bypass_select;
   logic [1:0]       bypass_port;
   logic [TAG_W-1:0] array_tag [2];
+  logic [1:0]       array_parked;
   logic [TAG_W-1:0] bypass_tag [2];
   logic [TAG_W-1:0] row_tag [2];
   logic [1:0]       row_valid;
@@ -115,6 +130,7 @@ module brg_tracker_bank (
   always_comb begin
     for (int way = 0; way < 2; way++) begin
       array_tag[way] = tag_read_data[way * 32 +: TAG_W];
+      array_parked[way] = tag_read_data[way * 32 + TAG_W];
       bypass_tag[way] = last_tag[bypass_port[way]];
       row_tag[way] = bypass_select[way] ? bypass_tag[way] : array_tag[way];
     end
@@ -149,7 +165,7 @@ module brg_tracker_bank (
       for (int way = 0; way < 2; way++) begin
         port_hit[port][way] = row_valid[way]
                               && (bypass_select[way] ? bypass_tag[way] == lookup_tag[port]
-                                                     : array_tag[way] == lookup_tag[port]);
+                                                     : {array_parked[way], array_tag[way]} == {1'b0, lookup_tag[port]});
       end
     end
     first_hit = port_hit[first];
@@ -196,6 +212,12 @@ module brg_tracker_bank (
     end
     tag_write_data = {4'b0, write_tag[1], 4'b0, write_tag[0]};
     tag_write_mask = {{32{write_way[1]}}, {32{write_way[0]}}};
+    if (writeback_valid) begin
+      tag_write_data = '0;
+      tag_write_data[park_entry[0] * 32 + TAG_W] = 1'b1;
+      tag_write_mask = '0;
+      tag_write_mask[park_entry[0] * 32 + TAG_W] = 1'b1;
+    end
   end
 
   // The tag array returns the old row when a read and a write of one set share an edge, so the
@@ -223,14 +245,14 @@ module brg_tracker_bank (
   logic [1:0] port_row_written [2];
   logic [1:0] port_row_freed [2];
   logic [1:0] row_valid_next;
-  completion_entry_t completion_head;
+  logic [6:0] offer_entry;
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       for (int way = 0; way < 2; way++) begin
         port_row_valid[port][way] = valid[{port_set[port], 1'(way)}];
         port_row_written[port][way] = write_way[way] && lookup_set == port_set[port];
-        port_row_freed[port][way] = completion_grant && completion_head.entry == {port_set[port], 1'(way)};
+        port_row_freed[port][way] = completion_grant && offer_entry == {port_set[port], 1'(way)};
       end
     end
     row_valid_next = '0;
@@ -263,8 +285,8 @@ module brg_tracker_bank (
     .read_enable   (tag_read),
     .read_address  (tag_read_set),
     .read_data     (tag_read_data),
-    .write_enable  (|write_way),
-    .write_address (lookup_set),
+    .write_enable  (|write_way || writeback_valid),
+    .write_address (writeback_valid ? park_entry[6:1] : lookup_set),
     .write_data    (tag_write_data),
     .write_mask    (tag_write_mask)
   );
@@ -272,16 +294,16 @@ module brg_tracker_bank (
   // completion queue
   completion_entry_t completion_queue [COMPLETION_DEPTH];
   completion_entry_t completion_new;
+  completion_entry_t queue_head;
+  logic              queue_valid;
+  logic              queue_pop;
   logic [1:0]        completion_read_pointer;
   logic [1:0]        completion_write_pointer;
   logic [2:0]        completion_count;
 
-  assign completion_head = completion_queue[completion_read_pointer];
+  assign queue_head = completion_queue[completion_read_pointer];
+  assign queue_valid = completion_count != '0;
   assign completion_full = completion_count == 3'(COMPLETION_DEPTH);
-  assign completion_head_valid = completion_count != '0;
-  assign completion_head_port = completion_head.port;
-  assign completion_head_error = completion_head.error;
-  assign completion_head_rbuf_line = completion_head.rbuf_line;
 
   always_comb begin
     completion_new.entry = completion_entry;
@@ -314,15 +336,149 @@ module brg_tracker_bank (
       completion_write_pointer <= '0;
       completion_count <= '0;
     end else begin
-      if (completion_grant) begin
+      if (queue_pop) begin
         completion_read_pointer <= completion_read_pointer + 1'b1;
       end
       if (completion_push) begin
         completion_write_pointer <= completion_write_pointer + 1'b1;
       end
-      completion_count <= completion_count + 3'(completion_push) - 3'(completion_grant);
+      completion_count <= completion_count + 3'(completion_push) - 3'(queue_pop);
     end
   end
+
+  // parking
+  // A queue head that has waited seven cycles, or whose port has had no response room for the last
+  // seven, parks when its port has no room. Its entry stays valid, but a parked bit in its tag row
+  // keeps it out of the line compare, and its waiter is woken as after a free, because a parked line
+  // is done at the member. Parked entries form a list per port, linked through spare bits of their
+  // payload rows, which also hold a read's read-return line and error. Parking takes the head's
+  // payload read and a write in the next cycle, and T0 keeps the bank out for both cycles, so the
+  // payload write meets no allocation and no lookup reads the tag row before its parked bit is in. A
+  // list is served from its last parked entry, since the order between responses to different lines
+  // is free.
+  logic       payload_free;
+  logic       stuck;
+  logic [2:0] head_wait;
+  logic [2:0] head_wait_next;
+  logic       park;
+  logic       park_armed;
+  logic       park_armed_next;
+  logic       park_port;
+  logic       park_error;
+  logic [5:0] park_line;
+  logic       offer_from_queue;
+
+  assign stuck = queue_valid && !response_room[queue_head.port];
+  assign park = stuck && park_armed && payload_free && offer_from_queue;
+  assign queue_pop = (completion_grant && offer_from_queue) || park;
+  assign writeback_next = park;
+
+  always_comb begin
+    head_wait_next = '0;
+    if (queue_valid && !queue_pop) begin
+      head_wait_next = head_wait == 3'd7 ? 3'd7 : head_wait + 1'b1;
+    end
+  end
+
+  assign park_armed_next = stuck && !queue_pop && (head_wait_next == 3'd7 || response_stalled[queue_head.port]);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_wait <= '0;
+      park_armed <= 1'b0;
+      writeback_valid <= 1'b0;
+    end else begin
+      head_wait <= head_wait_next;
+      park_armed <= park_armed_next;
+      writeback_valid <= park;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    park_entry <= queue_head.entry;
+    park_port <= queue_head.port;
+    park_error <= queue_head.error;
+    park_line <= queue_head.rbuf_line;
+  end
+
+  // parked lists
+  // The row read by an unpark grant is on the array output in the next cycle, and its link
+  // becomes the list's new first entry then, so a list is offered at most every second cycle.
+  logic [1:0] list_valid;
+  logic [6:0] list_first [2];
+  logic [1:0] list_busy;
+  logic [1:0] room_seen;
+  logic [1:0] list_ready;
+  logic       unpark_port;
+  logic       unpark_turn;
+  logic       unpark_granted;
+  logic       offer_turn;
+  logic       row_has_next;
+  logic [6:0] row_next;
+
+  assign row_has_next = payload_read_data[PARKED_LSB + 14];
+  assign row_next = payload_read_data[PARKED_LSB + 7 +: 7];
+
+  always_comb begin
+    for (int list = 0; list < 2; list++) begin
+      list_ready[list] = list_valid[list] && !list_busy[list] && room_seen[list];
+    end
+    unpark_port = list_ready == 2'b11 ? unpark_turn : list_ready[1];
+  end
+
+  assign unpark_granted = completion_grant && !offer_from_queue;
+
+  always_ff @(posedge core_clk) begin
+    room_seen <= response_room;
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int list = 0; list < 2; list++) begin
+      if (writeback_valid && park_port == 1'(list)) begin
+        list_first[list] <= park_entry;
+      end else if (list_busy[list]) begin
+        list_first[list] <= row_next;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      list_valid <= '0;
+      list_busy <= '0;
+      unpark_turn <= 1'b0;
+      offer_turn <= 1'b0;
+    end else begin
+      for (int list = 0; list < 2; list++) begin
+        list_busy[list] <= unpark_granted && unpark_port == 1'(list);
+        if (writeback_valid && park_port == 1'(list)) begin
+          list_valid[list] <= 1'b1;
+        end else if (list_busy[list]) begin
+          list_valid[list] <= row_has_next;
+        end
+      end
+      if (unpark_granted) begin
+        unpark_turn <= !unpark_port;
+      end
+      if (!offer_from_queue && list_ready != 2'b00) begin
+        offer_turn <= 1'b0;
+      end else if (completion_grant) begin
+        offer_turn <= 1'b1;
+      end
+    end
+  end
+
+  // completion offer
+  // The queue head and a parked entry take turns, except that an armed park keeps the head
+  // offered so that its payload row is the one read.
+  assign offer_from_queue = queue_valid
+                            && (park_armed || list_ready == 2'b00 || (!offer_turn && room_seen[queue_head.port]));
+  assign offer_entry = offer_from_queue ? queue_head.entry : list_first[unpark_port];
+  assign completion_head_valid = queue_valid || list_ready != 2'b00;
+  assign completion_head_port = offer_from_queue ? queue_head.port : unpark_port;
+  assign completion_head_error = queue_head.error;
+  assign completion_head_rbuf_line = queue_head.rbuf_line;
+  assign completion_head_parked = !offer_from_queue;
 
   // wakeup check, pick and header read
   logic       free_check;
@@ -335,14 +491,14 @@ module brg_tracker_bank (
   logic       wake_read_pending;
 
   always_ff @(posedge core_clk) begin
-    free_entry <= completion_head.entry;
+    free_entry <= writeback_valid ? park_entry : offer_entry;
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       free_check <= 1'b0;
     end else begin
-      free_check <= completion_grant;
+      free_check <= completion_grant || writeback_valid;
     end
   end
 
@@ -374,7 +530,7 @@ module brg_tracker_bank (
   logic [63:0] payload_write_data;
 
   // Reads only go where no lookup sits in T1, so they never wait on the late allocate decision.
-  assign payload_free = !deferred_valid && lookup_valid == 2'b00;
+  assign payload_free = !deferred_valid && lookup_valid == 2'b00 && !writeback_valid;
   assign deferred_next = first_allocate && second_allocate;
 
   // The completion head's payload is read in every cycle that the port is free, whether or not
@@ -390,15 +546,21 @@ module brg_tracker_bank (
   assign allocate_data = first_allocate ? lookup_payload[first] : lookup_payload[second];
 
   always_comb begin
-    payload_enable = deferred_valid || allocate_now || completion_read || wake_read;
-    payload_write = deferred_valid || allocate_now;
+    payload_enable = writeback_valid || deferred_valid || allocate_now || completion_read || wake_read;
+    payload_write = writeback_valid || deferred_valid || allocate_now;
     payload_write_data = deferred_valid ? deferred_payload : allocate_data;
-    if (deferred_valid) begin
+    if (writeback_valid) begin
+      payload_write_data = payload_read_data;
+      payload_write_data[PARKED_LSB +: 15] = {list_valid[park_port], list_first[park_port], park_error, park_line};
+    end
+    if (writeback_valid) begin
+      payload_address = park_entry;
+    end else if (deferred_valid) begin
       payload_address = deferred_address;
     end else if (allocate_now) begin
       payload_address = allocate_address;
     end else if (completion_head_valid) begin
-      payload_address = completion_head.entry;
+      payload_address = offer_entry;
     end else begin
       payload_address = wake_pick;
     end
@@ -487,11 +649,13 @@ module brg_tracker_bank (
 
   // The block is worked out a cycle ahead and registered beside the T0 logic, because T0 sits
   // in the middle of the tracker and the banks are spread along its column.
-  assign allocation_block = completion_full || woken_pending || completion_wait == 2'd3;
+  assign allocation_block = completion_full || woken_pending || completion_wait == 2'd3 || park_armed || writeback_valid;
   assign allocation_block_next = rst_n
-                                 && (completion_count + 3'(completion_push) - 3'(completion_grant) == 3'(COMPLETION_DEPTH)
+                                 && (completion_count + 3'(completion_push) - 3'(queue_pop) == 3'(COMPLETION_DEPTH)
                                      || woken_any
-                                     || completion_wait_next == 2'd3);
+                                     || completion_wait_next == 2'd3
+                                     || park_armed_next
+                                     || park);
 
   always_ff @(posedge core_clk) begin
     allocation_block_check <= allocation_block_next;
@@ -518,7 +682,7 @@ module brg_tracker_bank (
       pick_select[set] = wake_read && wake_pick[6:1] == 6'(set);
     end
     for (int entry = 0; entry < 128; entry++) begin
-      free_select[entry] = completion_grant && completion_head.entry == 7'(entry);
+      free_select[entry] = completion_grant && offer_entry == 7'(entry);
     end
   end
 
@@ -567,9 +731,12 @@ module brg_tracker_bank (
   // one payload port use per cycle
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
-      assert (32'(deferred_valid) + 32'(allocate_now) + 32'(completion_read) + 32'(wake_read) <= 1);
+      assert (32'(writeback_valid) + 32'(deferred_valid) + 32'(allocate_now) + 32'(completion_read) + 32'(wake_read) <= 1);
       assert (!completion_grant || completion_read);
       assert (!(completion_push && completion_full));
+      assert (!writeback_valid || (!deferred_valid && lookup_valid == 2'b00));
+      assert (!unpark_granted || valid[list_first[unpark_port]]);
+      assert (!(writeback_valid && list_busy[park_port]));
       assert (!(deferred_valid && lookup_valid != 2'b00));
       assert (lookup_valid == 2'b00 || row_valid == {valid[{lookup_set, 1'b1}], valid[{lookup_set, 1'b0}]});
       for (int set = 0; set < 64; set++) begin

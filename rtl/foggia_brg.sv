@@ -180,11 +180,21 @@ module foggia_brg #(
     .rst_n(fabric_rst_sync_n)
   );
 
+  // core reset seen by the register slave
+  logic core_rst_fabric_n;
+
+  brg_reset_sync core_reset_fabric_sync (
+    .clk(fabric_clk),
+    .async_rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_rst_fabric_n)
+  );
+
   // chains are stitched in the flow
   assign scan_out = '0;
 
   // core control
-  decoder_t                 decoder;
+  decoder_t                 decoder_next;
   logic                     range_load;
   logic [23:0]              range_base;
   logic [23:0]              range_limit;
@@ -429,7 +439,7 @@ module foggia_brg #(
     .core_clk(core_clk),
     .rst_n(core_rst_sync_n),
     .scan_en(scan_en),
-    .decoder(decoder),
+    .decoder_next(decoder_next),
     .req_valid(track_valid),
     .req_ready(track_ready),
     .req(track_request),
@@ -745,6 +755,7 @@ module foggia_brg #(
   ) regs (
     .fabric_clk(fabric_clk),
     .rst_n(fabric_rst_sync_n),
+    .core_rst_n(core_rst_fabric_n),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
     .htrans(ahb_htrans),
@@ -777,7 +788,7 @@ module foggia_brg #(
     .commit_limit(commit_limit),
     .commit_wrap(commit_wrap),
     .commit_ack(commit_ack),
-    .decoder(decoder),
+    .decoder_next(decoder_next),
     .range_load(range_load),
     .range_base(range_base),
     .range_limit(range_limit),

@@ -81,14 +81,14 @@ reason = "asserted asynchronously, released through the fabric domain's brg_rese
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["core_reset_sync.stages[*]_reg"]
-reason = "asserted asynchronously, released through the core domain's brg_reset_sync"
+to = ["core_reset_sync.stages[*]_reg", "core_reset_fabric_sync.stages[*]_reg"]
+reason = "asserted asynchronously, released through a brg_reset_sync in each clock domain that uses it (the core, and the register slave's credit shadows)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["commit_decoder[*]_reg", "commit_limit[*]_reg", "commit_wrap_reg"]
-to = ["core_ctrl.decoder[*]_reg", "ingress0.base[*]_reg", "ingress1.base[*]_reg", "ingress0.limit[*]_reg", "ingress1.limit[*]_reg", "ingress0.wrap_reg", "ingress1.wrap_reg"]
-reason = "the slave's holding register is written only while commit request and acknowledge are both low, and the core loads it only after the synchronized commit request has risen"
+to = ["core_ctrl.decoder[*]_reg", "tracker.way_select[*]_reg", "tracker.way_bits[*]_reg", "tracker.targets[*]_reg", "tracker.low_mask[*]_reg", "ingress0.base[*]_reg", "ingress1.base[*]_reg", "ingress0.limit[*]_reg", "ingress1.limit[*]_reg", "ingress0.wrap_reg", "ingress1.wrap_reg"]
+reason = "the slave's holding register is written only while commit request and acknowledge are both low, and the core and the tracker load it only after the synchronized commit request has risen"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,7 +100,7 @@ reason = "the core holds the error batch while its error request is high, and th
 scheme = "qualified"
 from = ["core_ctrl.credit_snapshot[*]_reg"]
 to = ["regs.credit_shadow[*]_reg"]
-reason = "the core holds the credit snapshot while its credit request is high, and the slave takes it on the synchronized request"
+reason = "the core holds the credit snapshot while its credit request is high and through a core reset, and the slave takes it only on the synchronized request while it sees the core out of reset"
 
 # The macro models stand in for hard macros and are not part of the design.
 [[mutants.keep]]
