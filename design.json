@@ -75,7 +75,10 @@
       "+test=workload",
       "+test=latency",
       "+test=accepts",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=decoder_load",
+      "+test=credit_stall",
+      "+test=credit_shadow"
     ]
   },
   "spec": "doc/spec.rst",
