@@ -5,7 +5,9 @@ Before any design work the plan of the block was reviewed by working
 concrete cases through it: ordinary traffic, limits, errors, mode changes
 and the physical budgets. Each finding below came with a case that fails,
 and each fix is now part of *Foggia-BRG specification*. A second review of
-the plan added five cases (R2-1 to R2-5), which are fixed in the RTL.
+the plan added five cases (R2-1 to R2-5), which are fixed in the RTL. A
+third review, of the parking of completions that keeps one port's withheld
+S2M credits from holding the other port, added seven (R3-1 to R3-7).
 
 All ten bench runs named in the last column pass on the RTL of the commit
 that the README names, and the protocol models pass as described in
@@ -216,6 +218,85 @@ for DR12 wait for a routed layout. DR11's floorplan check runs in CI.
        request is high, the decoder has been reloaded.
      - ``+test=resets`` (an access in the first cycle after a core reset
        with COMMIT set, no decode-miss bits)
+   * - R3-1
+     - Port 0 withholds DRS credits. Two reads of port 0 to one set of
+       bank 0 complete and park, so both ways stay valid, and a read of
+       port 1 to that set replays and holds port 1's later requests with
+       it. In the same way, a read of port 1 that waits behind a parked
+       write of port 0 waits for port 0's credits, although the write has
+       written the member.
+     - high
+     - A parked bit in the tag row keeps a parked entry out of the line
+       compare, and its waiter is woken as after a free, because a parked
+       line is done at the member. A set that holds two parked lines stays
+       full until the credits return, which *Foggia-BRG interface* states
+       under "No S2M credit on a channel".
+     - ``+test=credit_stall`` (a read of port 1 behind a parked write of
+       port 0 is answered while port 0 withholds its NDR credits)
+   * - R3-2
+     - The draft read a parked entry's row after its grant, so the payload
+       enable would again wait on the completion arbiter, the path that
+       was worst in run 023.
+     - medium
+     - The bank picks the row it offers (queue head or parked entry) from
+       its own registers and reads it in every cycle that its payload port
+       is free. The arbiter grants only the offered entry.
+     - Payload port assertions of the bank in every bench run; setup in
+       the next routed run
+   * - R3-3
+     - Port 0 gets one DRS credit and no more. A parked entry of port 0 is
+       offered in the cycle after the credit, is never granted, and, with
+       the turn passing only on grants, keeps bank 5's port-1 head from
+       being offered.
+     - medium
+     - A parked list is offered only while its port had room in the last
+       cycle, and the turn goes to the queue after every cycle in which a
+       parked entry was offered.
+     - ``+test=credit_stall`` (port 0 gets single DRS credits far apart
+       while port 1 streams)
+   * - R3-4
+     - Port 0 gets one DRS credit every six cycles, so its response queue
+       is never without room for seven cycles and nothing parks, and port
+       1's completions behind port-0 heads wait up to 47 cycles with the
+       banks blocked. With a count per head cleared on every room instead,
+       a bank passes one parked write per eight cycles and the holding
+       queues back up.
+     - medium
+     - A head parks when it has waited seven cycles at its queue head, with
+       the count cleared only when the head changes, or at once when its
+       port has had no room for the last seven cycles, in both cases in a
+       cycle in which its port has no room.
+     - ``+test=credit_stall`` (port 0 gets one DRS credit every six cycles
+       while port 1 streams)
+   * - R3-5
+     - A read of a CREDIT shadow early in a 20 ns core reset returns the
+       counts from before the reset, and the register slave's view of the
+       core reset is not among the crossings.
+     - medium
+     - The slave sees the core reset through a ``brg_reset_sync`` of its
+       own, clears the shadows from the first fabric edge of the reset and
+       loads none until it ends. The crossing is in the crossings table.
+     - ``+test=credit_shadow`` (reads through a core reset, a fabric reset
+       and both, and the snapshot never changing while the slave can take
+       it)
+   * - R3-6
+     - A head that has waited seven cycles parks in the cycle in which its
+       port gets room, and is granted in the same cycle, so its entry is
+       freed and parked and its response goes out twice.
+     - low
+     - A head parks only in a cycle in which its port has no room, and is
+       granted only in one in which it has.
+     - Bank assertion that a parked list's first entry is valid when
+       granted, in every bench run
+   * - R3-7
+     - One parked bit per entry is 1,024 flops, about 370 um2, with the
+       set, clear and scan logic on top, against the 800 um2 that the
+       outline leaves.
+     - low
+     - Parked entries are kept in lists linked through spare bits of their
+       payload rows, with two list heads per bank. The change adds about
+       370 um2 of cells after synthesis, stated in the specification.
+     - Synthesis report of the next run
 
 The first review also checked these points and found them sound: the 10-bit
 tracker ID and 28-bit tag at six to eight banks, the T1 bypass for the

@@ -319,8 +319,8 @@ For example, take HDM_BASE = 0x000010 (4 GiB), HDM_SIZE = 16, four ways
 (w = 2), 1 KB granularity (g = 2) and HDM_TARGET = 0x3210. HPA
 0x1_0000_1440 gives DPA 0x51, so IG = 4, the way is DPA[5:4] = 1 and the
 line goes to member 1 with member line address 0x11. HDM_SIZE above 4096
-makes the DPA wrap at 1 TiB, so two host lines would share one device
-line.
+makes the DPA wrap at 1 TiB, so two host lines then share one device line,
+and the bridge orders them as one line.
 
 Member interfaces
 -----------------
@@ -418,19 +418,19 @@ Responses
 
 A read response is two transfers, beat 0 and then beat 1 with
 ``rsp_last`` set, and a write completion is one transfer with
-``rsp_write`` and ``rsp_last`` set. The member holds ``rsp_valid`` and
-every response field until the transfer, and gives the request's ID on
-each transfer. It returns exactly one response for each request and may
-return them in any order across IDs. No other response comes between the
-two beats of a read response on one member. ``rsp_error`` on either beat
-marks the read as failed.
+``rsp_write`` and ``rsp_last`` set. Beat 1 may follow beat 0 in any later
+cycle. The member holds ``rsp_valid`` and every response field until the
+transfer, and gives the request's ID on each transfer. It returns exactly
+one response for each request and may return them in any order across IDs.
+No other response comes between the two beats of a read response on one
+member. ``rsp_error`` on either beat marks the read as failed.
 
-``rsp_ready`` comes from a flop, and the bridge takes the beat that arrives
-after it falls into a skid buffer. The bridge lowers it when a read arrives
-for a port whose read-return buffer is full and raises it when a line of
-that buffer frees. The responses queued behind that read at the same member
-wait as well. The members are reset with ``core_rst_n`` and return no
-response for a request issued before the reset.
+``rsp_ready`` comes from a flop, and a response beat moves only at an edge
+where ``rsp_valid`` and ``rsp_ready`` are both high. The bridge lowers it
+when a read arrives for a port whose read-return buffer is full and raises
+it when a line of that buffer frees. The responses queued behind that read
+at the same member wait as well. The members are reset with ``core_rst_n``
+and return no response for a request issued before the reset.
 
 Registers
 ---------
@@ -531,7 +531,8 @@ read-only registers and fields are ignored.
      - HDM_SIZE
      - RW
      - 0
-     - [12:0] size in 256 MB units, 0 for an empty range, at most 4096 (1 TiB)
+     - [12:0] size in 256 MB units, 0 for an empty range. Above 4096 the DPA
+       wraps (see Address decode).
    * - 0x01C
      - HDM_INTERLEAVE
      - RW
@@ -543,7 +544,8 @@ read-only registers and fields are ignored.
      - HDM_TARGET
      - RW
      - 0
-     - [1:0] member of way 0, [5:4] way 1, [9:8] way 2, [13:12] way 3
+     - [1:0] member of way 0, [5:4] way 1, [9:8] way 2, [13:12] way 3. The
+       ways in use must name different members.
    * - 0x030
      - ERR_STATUS
      - W1C
@@ -588,14 +590,21 @@ decommit drain ends, and every read and write after that is a decode miss.
 
 An ERR_STATUS bit is set by its event and cleared by writing 1. An event
 that arrives in the cycle of the clear leaves the bit set. The error address
-is taken with the first READ_DECODE, WRITE_DECODE or UNSUPPORTED_OPCODE event
-that reaches ERR_STATUS while bits [2:0] are all clear. Events reach
-ERR_STATUS a few fabric cycles after they happen. Two events in consecutive
-core cycles both set their bits.
+is taken with the first READ_DECODE, WRITE_DECODE or UNSUPPORTED_OPCODE
+event that reaches ERR_STATUS while bits [2:0] are all clear. The first
+event is the one whose message reached the pins first, and between messages
+of one cycle the choice is free. An event sets its ERR_STATUS bit within 24
+fabric cycles. This is counted for a decode miss or an unsupported opcode
+from the cycle in which its message is at the pins, for a member write error
+from its write completion at the member pins, and for a member read error
+from beat 0 of its DRS at the port. Two events in consecutive core cycles
+both set their bits.
 
-The CREDIT registers are shadows of the core's counters. A value read is
-the core's count at some moment in the last 16 fabric cycles. During and
-just after a core reset they show the cleared counts.
+The CREDIT registers are shadows of the core's counters. Each field is
+counted inside the core, up to 5 core cycles before or after the pins. A
+value read is the core's count at some moment in the last 16 fabric cycles.
+From 16 fabric cycles after a core reset is asserted until it ends, they
+read the cleared counts.
 
 Where requests meet
 -------------------
@@ -654,7 +663,12 @@ seen at the member, which never has two requests for one line outstanding.
    * - No S2M credit on a channel
      - Nothing is sent on that channel until a credit arrives. A response
        waiting for its credit can hold up later responses of the other
-       type for that port. Nothing is lost.
+       type for that port. Nothing is lost. The other port's responses go
+       on, but two lines of the waiting port in one tracker set (DPA[8:3]
+       and bank) hold that set, and the other port's requests to it wait
+       until the credits return. Once the waiting port has 64 lines in its
+       read-return buffer, responses queued behind its reads at one member
+       wait as well.
    * - Decode miss, unsupported opcode
      - Answered by the ingress without a member access. Not ordered against
        other responses of the port.

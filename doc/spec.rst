@@ -165,10 +165,14 @@ each other except through the tracker, per line.
 
 Without bank conflicts the tracker accepts one request from each port in
 every cycle, so both ports together accept at least 1,996 Req messages per
-1,000 cycles in a conflict-free burst. Each port returns one DRS line every
-two cycles, so both ports together return at least 998 lines per 1,000
-cycles in a conflict-free read stream. A bank conflict costs the losing port
-one cycle.
+1,000 cycles in the first 500 cycles of a conflict-free read burst from idle
+at eight banks, and in the first 250 at six banks (port 0 reads the even
+device lines and port 1 the odd ones, in order). Each port returns one DRS
+line every two cycles, so both ports together return at least 998 lines per
+1,000 cycles in a conflict-free read stream. Reads are accepted faster than
+they return, so a longer burst fills the tracker's sets, and accepts then
+wait for lines to complete. A bank conflict costs the losing port one
+cycle.
 
 Tracker
 -------
@@ -191,12 +195,15 @@ The device line address (DPA, 34 bits) is split as follows:
 Set and tag together cover all 34 DPA bits, so the tag stays unique at six
 or seven banks. The tracker ID sent to the member is {bank, set, way}, ten
 bits, and its bank field stays three bits wide at any allowed bank count.
-The member select and the device line address that the tracker sends to
-the member come from a registered copy of the decoder inside the tracker.
-The decoder is loaded only while the tracker is empty and the ingresses hold,
-and the first request after a load reaches T0 one cycle later, so the copy
-is always current. For example, DPA 0x51 at eight banks
-falls in bank 1, set 10 with tag 1, and way 0 there has tracker ID 0x094.
+The member select and the device line address that the tracker sends to the
+member come from a copy of the decoder inside the tracker, registered from
+the next value of the core's copy. The decoder is loaded only while the
+tracker is empty and the ingresses hold, and the tracker's copy, the core's
+copy and both ingress range copies change on the same edge. A message
+captured on that edge is decoded in I1 with the new range and meets the new
+copy in T0, so every request is decoded with one whole setting. For example,
+DPA 0x51 at eight banks falls in bank 1, set 10 with tag 1, and way 0 there
+has tracker ID 0x094.
 
 Lookup
 ~~~~~~
@@ -238,7 +245,8 @@ its beat 1 is in the read-return buffer and a write on its write
 completion. Each bank queues its completions. A completion reads the
 entry's payload to form the S2M response, and the entry stays valid until
 the tracker grants that read. The entry is freed in the cycle of the grant.
-The bank reads the payload of its completion queue's head in every cycle
+The bank reads the payload of the completion it offers (its queue head, or
+a parked entry as described below) in every cycle
 that its payload port is free, whether or not the tracker grants it, so the
 array's enable and address come from the bank's own registers and never
 wait on the grant. The tracker grants only banks whose port is free, so a
@@ -269,10 +277,43 @@ the tracker, whose ready comes from the queue's count alone. Each bank takes
 at most one completion per cycle from the heads of these queues, and the
 members take turns.
 
-A member interface asks the tracker for the port of each response's entry
-by tracker ID, and the tracker answers from the port bits of that bank in
-the same cycle. The member interface registers the answer before it uses
-it.
+The response queues are per port, four responses each, but the bank
+completion queues and the holding queues carry both ports. When a port's
+link withholds S2M credits, its response queue fills and the completion at
+the head of a bank queue cannot be granted. So that the other port's
+completions behind it go on, a queue head that has waited seven cycles, or
+whose port has had no response room for the last seven cycles, leaves the
+queue and parks in its entry, in a cycle in which its port has no room. The
+entry stays valid until its response is formed, but a parked bit in its tag
+row keeps it out of the line compare, and its waiter is woken as after a
+free. This is safe because a parked line is done at the member. A parked
+write has written the member, and a parked read's data is in the read-return
+buffer.
+
+Parked entries form a list per port in each bank, linked through spare bits
+of their payload rows, which also hold a read's read-return line and error
+bit. Parking takes the head's payload read and, in the next cycle, the
+payload write and the tag write of the parked bit. The bank stays out of T0
+in both cycles, so the payload write meets no allocation and no lookup reads
+the tag row before the bit is in. When the port has room again, the bank
+offers the list's last parked entry to the completion arbiter, taking turns
+with its queue head. A granted parked entry reads its row, which gives the
+response its header, line and error and the list its next entry, and is
+freed like any completion. A list is offered at most every second cycle, and
+the order between responses to different lines is free. A port's reads thus
+wait at the members only when its read-return buffer is full, and its writes
+never do. The lists, the parked bit and the turn logic take about 360 um2 of
+cells after synthesis at eight banks.
+
+For example, with port 0's DRS credits withheld and eight reads of port 0 in
+banks 0 to 3, port 0's response queue holds four responses. Seven cycles
+after it fills, the other four completions park from their queue heads, and
+port 1's completions behind them in those banks pass.
+
+A parked entry still holds its way until its port's credits return. Two
+parked lines of one set make that set full, and the other port's requests to
+the set replay until the credits come back (see *Foggia-BRG interface*,
+Where requests meet).
 
 Hazards and their rules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,15 +357,27 @@ Hazards and their rules
      - The RwD poison bit is kept in the payload entry and restored at
        wakeup.
    * - Payload port
-     - Single port. Priority goes to an allocation write (a same-set pair
-       defers its second write one cycle), then completion reads, then
-       wakeup reads. A completion read goes out whenever the port is free
-       and the queue holds a completion, granted or not, and a wakeup read
-       waits until the bank's completion queue is empty, so neither the
-       payload enable nor its address depends on the completion grant.
+     - Single port. Priority goes to the write of a parking completion's
+       row, then an allocation write (a same-set pair defers its second
+       write one cycle), then completion reads, then wakeup reads. The
+       bank is kept out of T0 in the cycle of a park and the cycle of its
+       write. A
+       completion read goes out whenever the port is free and the bank
+       offers a completion, granted or not, and a wakeup read waits until
+       the bank offers none, so neither the payload enable nor its address
+       depends on the completion grant.
    * - Completion queue full
      - The bank grants no new allocation in T0 until the queue drains, so
-       completions are not starved.
+       completions are not starved. The queue always drains, because a
+       head that has waited seven cycles parks when its port has no room.
+   * - Response queue full on one port
+     - The completions of that port park in their entries, so the other
+       port's completions behind them go on. A parked entry is out of the
+       line compare and wakes its waiter. Parked entries return when their
+       port has room.
+   * - Park and grant in one cycle
+     - A head parks only in a cycle in which its port has no response room,
+       and is granted only in one in which it has, so the two never meet.
    * - Issue queue limit
      - Each member's issue queue has eight entries and takes two pushes per
        cycle. The tracker issues at most two requests per cycle in total,
@@ -365,11 +418,13 @@ full.
 Read-return throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The bench's sustained read stream (``+test=workload``, members answering in
-random order after 2 to 6 cycles) returns 735 lines per 1,000 cycles
-against the 998 above. We counted every idle DRS cycle of the measured
-window (cycles 403 to 4402, seed 1) with the bench's read-return monitor
-(``tb/run_read_counts.sh``).
+The bench's sustained read stream (``+test=workload``, in which port 0
+reads device lines 0, 2, 4 and so on and port 1 lines 1, 3, 5, in order, at
+four ways of 256 B with HDM_TARGET 0x3210, members answering in random order
+after 2 to 6 cycles, counted over 4,000 cycles from cycle 300 of the stream)
+returns 735 lines per 1,000 cycles against the 998 above. We counted every
+idle DRS cycle of the measured window (cycles 403 to 4402, seed 1) with the
+bench's read-return monitor (``tb/run_read_counts.sh``).
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +489,8 @@ Registers and clock crossings
 access completes with zero wait states, also while the core is in reset.
 The core keeps its own copy of the decoder, which changes only when the
 tracker is empty. Three things cross between the clocks: the decoder
-commit, error events and the credit counts.
+commit, error events and the credit counts. The register slave also sees
+the core reset, through a reset synchronizer of its own.
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +514,12 @@ commit, error events and the credit counts.
        registers
    * - Resets
      - pin to domain
-     - ``brg_reset_sync``, asynchronous assertion, release on the second
-       clock edge
+     - ``brg_reset_sync``, asynchronous assertion, synchronous release
+   * - Core reset to the credit shadows
+     - pin to fabric
+     - A ``brg_reset_sync`` on fabric_clk, so the shadows clear at the
+       first fabric edge of a core reset and stay clear until two fabric
+       edges after its release
 
 Toggle-based crossings are not used. Two events in consecutive core cycles
 would cancel, and a reset of one side would fake an event.
@@ -513,7 +573,12 @@ and no bit is set without one.
 The core snapshots its credit counters, and the free-running handshake
 loads them into the CREDIT shadows. One round trip takes about nine fabric
 cycles. The age that software can see is bounded in *Foggia-BRG interface*,
-section Registers.
+section Registers. The register slave sees the core reset through a
+``brg_reset_sync`` of its own and clears the shadows while the core is in
+reset. The core keeps its snapshot through the reset, because the slave may
+still take it on a request that it synchronized before the reset. After a
+fabric reset the slave acknowledges the first snapshot without loading it,
+because that snapshot can date from before the reset, and loads the next.
 
 Resets
 ------
@@ -530,7 +595,9 @@ reset is being synchronized. Credit returns and all ``valid`` and
 ``ready`` outputs are low then, and the AHB slave ignores the bus and drives
 ``hreadyout`` high with an OKAY response. Counting the first clock edge
 after the reset pin rises as edge 1, the synchronized reset releases at
-edge 2 and the domain works from edge 3.
+edge 2, or at edge 3 when the pin rises just before edge 1 and the
+synchronizer's first stage misses it. The domain therefore works from edge
+4 at the latest.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +610,9 @@ edge 2 and the domain works from edge 3.
      - Lines in flight, all queues, buffer free lists, credit counters,
        error pending flags, the acknowledge and the core's decoder copy.
        The link layer and the members are reset with it. The fabric
-       registers keep their values.
+       registers keep their values, except the CREDIT shadows, which read
+       0 from the first fabric edge of the reset until the first snapshot
+       after it.
      - COMMITTED falls when the fabric sees the acknowledge fall. No M2S
        credit is returned until the commit request synchronizer has
        settled, at least 4 core cycles after the synchronized reset
@@ -598,12 +667,14 @@ because of that abandon rule. The decoder reload after a core reset does
 not have to fit either, because the M2S credits are held until it is done
 and the host cannot send anything before then. Synchronizers in the domain
 being reset are cleared with it, and those on the other side see
-a steady level for the whole reset, so no crossing is left half way. When
+a steady level for the whole reset. The credit snapshot stays steady
+through a core reset too, and the slave loads no snapshot while it sees the
+core in reset, so no crossing is left half way. When
 both resets are asserted together, each domain clears itself, and the
 longer of the two cases above applies.
 
 Senders outside the block (the link layers, the members and the AHB
-master) must not start a transfer or return a credit before edge 3 of the
+master) must not start a transfer or return a credit before edge 4 of the
 reset that covers the port.
 
 Modes and test
@@ -717,11 +788,19 @@ margin). Runs up to 023 used a core of 232 um by 324.8 um, 46.1% full at
 placement. The floorplan check holds the core to the derived size and
 placement utilization to 50% within 1.5 points.
 
-One RTL change came after the freeze. The tracker banks read their
-completion head's payload whenever the payload port is free instead of on
-the completion grant, because run 023's slack report had its worst path
-(-81.9 ps at SS) end at a payload array's enable through that grant (see
-Completion and wakeup). It adds no cells of note and no cycle.
+Two groups of RTL changes came after the freeze. The tracker banks read
+the payload of the completion they offer whenever the payload port is free
+instead of on the completion grant, because run 023's slack report had its
+worst path (-81.9 ps at SS) end at a payload array's enable through that
+grant (see Completion and wakeup). It adds no cells of note and no cycle.
+Three defects seen at the ports with legal input were then mended, each
+with a bench run that fails without it: the tracker's decoder copy is
+registered from the core's next value (Tracker, ``+test=decoder_load``),
+completions park when their port has no response room (Completion and
+wakeup, ``+test=credit_stall``), and the credit shadows are cleared during
+a core reset (Errors and credit shadows, ``+test=credit_shadow``). Together
+they add 370 um2 of cells after synthesis (14,191 to 14,561 um2), about half
+a point of placement utilization on the frozen outline.
 
 Data flows west to east, so the core is laid out in five columns. A macro
 column is the macro width plus a 2 um halo on each side, and the logic

@@ -75,11 +75,14 @@ in `runs/`, and `signoff/pending` lists every miss with its figure.
 | Power | figure for the IR check | 196.1 mW at TT on the bench's workload | run 035 sign-off power check |
 | Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 035 sign-off ir check |
 
-Open items are listed in `signoff/pending`. The read workload misses its
-target because the read-return buffers' fixed phase gives each port one
-write slot per line time, its DRS rate, and the members, which take a new
-line only every four cycles and offer only their oldest line, leave 21% and
-32% of those slots unused (counted with `make read-counts`, run 025). Four
+Open items are listed in `signoff/pending`. The read workload (port 0 reads
+device lines 0, 2, 4 and so on and port 1 lines 1, 3, 5, in order, at four
+ways of 256 B with HDM_TARGET 0x3210, members answering in random order
+after 2 to 6 cycles, counted over 4,000 cycles from cycle 300 of the stream)
+misses its target because the read-return buffers' fixed phase gives each
+port one write slot per line time, its DRS rate, and the members, which take
+a new line only every four cycles and offer only their oldest line, leave 21%
+and 32% of those slots unused (counted with `make read-counts`, run 025). Four
 structures were tried; the best within the area that the outline leaves
 reached 798 lines per 1,000 cycles, and none entered the design.
 
