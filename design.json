@@ -76,9 +76,8 @@
       "+test=latency",
       "+test=accepts",
       "+test=hazards",
-      "+test=decoder_load",
-      "+test=credit_stall",
-      "+test=credit_shadow"
+      "+test=decoder_load +verilator+error+limit+1000",
+      "+test=credit_stall,credit_shadows"
     ]
   },
   "spec": "doc/spec.rst",

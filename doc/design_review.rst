@@ -276,7 +276,7 @@ for DR12 wait for a routed layout. DR11's floorplan check runs in CI.
      - The slave sees the core reset through a ``brg_reset_sync`` of its
        own, clears the shadows from the first fabric edge of the reset and
        loads none until it ends. The crossing is in the crossings table.
-     - ``+test=credit_shadow`` (reads through a core reset, a fabric reset
+     - ``+test=credit_shadows`` (reads through a core reset, a fabric reset
        and both, and the snapshot never changing while the slave can take
        it)
    * - R3-6

@@ -798,7 +798,7 @@ with a bench run that fails without it: the tracker's decoder copy is
 registered from the core's next value (Tracker, ``+test=decoder_load``),
 completions park when their port has no response room (Completion and
 wakeup, ``+test=credit_stall``), and the credit shadows are cleared during
-a core reset (Errors and credit shadows, ``+test=credit_shadow``). Together
+a core reset (Errors and credit shadows, ``+test=credit_shadows``). Together
 they add 370 um2 of cells after synthesis (14,191 to 14,561 um2), about half
 a point of placement utilization on the frozen outline.
 
