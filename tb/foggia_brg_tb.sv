@@ -288,7 +288,10 @@ module foggia_brg_tb;
   // run control and reporting
   string test_name = "directed";
   int unsigned seed = 1;
+  real watchdog_ns = 100000.0;
   int errors = 0;
+  string first_error = "";
+  string failed_tests = "";
   int unsigned cycle = 0;
   int unsigned fabric_cycle = 0;
   int num_banks = 8;
@@ -402,6 +405,9 @@ module foggia_brg_tb;
   logic ndr_pulse [2];
   logic drs_pulse [2];
   int  s2m_target [2] = '{8, 8};
+  // per-channel targets that override s2m_target when not negative (0 withholds that channel's credits)
+  int  ndr_target [2] = '{-1, -1};
+  int  drs_target [2] = '{-1, -1};
   int  send_gap_pct = 0;
   logic rwd_second [2];
   logic [255:0] rwd_second_data [2];
@@ -443,6 +449,7 @@ module foggia_brg_tb;
   int unsigned drs_lines [2];
   int unsigned req_accepts [2];
   int unsigned member_requests = 0;
+  int unsigned member_read_lines = 0;
   int unsigned last_progress = 0;
   int max_latency = 0;
   int latency_count = 0;
@@ -508,6 +515,7 @@ module foggia_brg_tb;
 
   transfer_t ahb_queue [$];
   result_t   ahb_results [logic [31:0]];
+  real       ahb_done_at [logic [31:0]];
   transfer_t address_phase;
   transfer_t data_phase;
   logic      address_valid = 1'b0;
@@ -604,11 +612,70 @@ module foggia_brg_tb;
   // traffic in the background until told to stop
   logic traffic_stop = 1'b0;
 
+  // decoder load: the settings that a request may be decoded with, and the reads in flight
+  logic        load_watch = 1'b0;
+  string       load_case = "";
+  int          load_k = 0;
+  decoder_t    load_settings [$];
+  logic [45:0] load_read_addr [$];
+  int          load_read_port [$];
+  int          load_mixes = 0;
+  string       load_names [$];
+
+  // CREDIT reads of a burst
+  logic [31:0] burst_value [$];
+  real         burst_at [$];
+  int          burst_port [$];
+  real         ahb_last_at = -1.0;
+
+  // credit counts of the link model, per port in the CREDIT register layout, from the time they took effect
+  logic        credit_history_on = 1'b0;
+  real         credit_history_at [$];
+  logic [31:0] credit_history [2][$];
+  real         core_assert_time = 0.0;
+  real         core_release_time = 0.0;
+  real         fabric_assert_time = 0.0;
+  real         fabric_release_time = 0.0;
+
+  // A second copy of the core control and the register slave, outside the design, wired to each
+  // other as in foggia_brg, whose credit crossing a test watches at their ports: credit_snapshot of
+  // the core side, and the rise of credit_ack, the fabric edge that takes the snapshot into the
+  // shadows. Outputs that the test does not use are left open, so that only the crossing's ports
+  // tie the copy to the RTL.
+  logic                                 copy_core_reset_level = 1'b0;
+  logic                                 copy_fabric_reset_level = 1'b0;
+  logic                                 copy_core_rst_n = 1'b0;
+  logic                                 copy_fabric_rst_n = 1'b0;
+  logic                                 copy_core_rst_sync_n;
+  logic                                 copy_fabric_rst_sync_n;
+  logic                                 copy_core_rst_fabric_n;
+  logic                                 copy_commit_request;
+  brg_pkg::decoder_t                    copy_commit_decoder;
+  logic [23:0]                          copy_commit_limit;
+  logic                                 copy_commit_wrap;
+  logic                                 copy_commit_ack;
+  logic                                 copy_error_request;
+  logic [brg_pkg::ERR_BITS-1:0]         copy_error_flags;
+  logic [brg_pkg::HPA_W-1:0]            copy_error_address;
+  logic                                 copy_error_ack;
+  logic [1:0][25:0]                     copy_credit_count = '0;
+  logic [1:0][25:0]                     copy_credit_goal = '0;
+  logic                                 copy_credit_request;
+  logic [1:0][25:0]                     copy_credit_snapshot;
+  logic                                 copy_credit_ack;
+  logic                                 copy_watch = 1'b0;
+  real                                  copy_snapshot_changed = -1.0;
+  real                                  copy_min_gap = 1.0e9;
+  real                                  copy_last_load = -1.0;
+  int                                   copy_loads = 0;
+  int                                   copy_close_loads = 0;
+
   // bench procedures
   class Bench;
 
     static function automatic void fail(string message);
       errors++;
+      if (errors == 1) first_error = message;
       if (errors <= 40) $display("ERROR cycle %0d (%0t ps): %s", cycle, $time, message);
     endfunction
 
@@ -616,7 +683,7 @@ module foggia_brg_tb;
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
-        $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+        $display("BENCH FAIL %0d errors in test %s%s; first: %s", errors, test_name, failed_tests, first_error);
       end
       $finish;
     endtask
@@ -964,8 +1031,8 @@ module foggia_brg_tb;
     static function automatic void drive_port(int port);
       logic [255:0] filler;
       filler = {8{cycle * 32'h9e3779b9 + 32'(port)}};
-      ndr_pulse[port] = ndr_held[port] < s2m_target[port];
-      drs_pulse[port] = drs_held[port] < s2m_target[port];
+      ndr_pulse[port] = ndr_held[port] < (ndr_target[port] >= 0 ? ndr_target[port] : s2m_target[port]);
+      drs_pulse[port] = drs_held[port] < (drs_target[port] >= 0 ? drs_target[port] : s2m_target[port]);
       ndr_crd_in[port] <= ndr_pulse[port];
       drs_crd_in[port] <= drs_pulse[port];
 
@@ -1072,6 +1139,7 @@ module foggia_brg_tb;
       member_requests++;
       last_progress = cycle;
       key = {2'(member), mreq_addr[member]};
+      if (load_watch && !write_open[member]) check_load_route(member, mreq_write[member], mreq_addr[member], mreq_data[member][31:0]);
       if (write_open[member]) begin
         if (!mreq_write[member] || !mreq_last[member] || mreq_id[member] != write_id[member] ||
             mreq_addr[member] != write_addr[member] || mreq_poison[member] != write_poison[member]) begin
@@ -1185,6 +1253,7 @@ module foggia_brg_tb;
         rsp_beat1_due[member] = 1'b1;
       end else begin
         lines[rsp_current[member].key].member_done += 16'd1;
+        member_read_lines++;
         release_line(rsp_current[member].key, rsp_current[member].id);
       end
     endfunction
@@ -1389,6 +1458,8 @@ module foggia_brg_tb;
       while (!ahb_results.exists(id)) @(posedge fabric_clk);
       result = ahb_results[id];
       ahb_results.delete(id);
+      ahb_last_at = ahb_done_at.exists(id) ? ahb_done_at[id] : -1.0;
+      ahb_done_at.delete(id);
     endtask
 
     // one transfer that must complete with OKAY and no wait state
@@ -1487,6 +1558,7 @@ module foggia_brg_tb;
       core_reset_active = 1'b1;
       core_released = 1'b0;
       core_assert_cycle = cycle;
+      core_assert_time = $realtime;
       reset_core_models();
       drive_core_idle();
     endtask
@@ -1496,6 +1568,7 @@ module foggia_brg_tb;
       core_reset_level = 1'b1;
       core_released = 1'b1;
       core_release_cycle = cycle;
+      core_release_time = $realtime;
     endtask
 
     static task automatic assert_fabric_reset();
@@ -1504,6 +1577,7 @@ module foggia_brg_tb;
       fabric_reset_active = 1'b1;
       fabric_released = 1'b0;
       fabric_assert_cycle = fabric_cycle;
+      fabric_assert_time = $realtime;
       abort_ahb();
       ahb_hsel <= 1'b0;
       ahb_htrans <= 2'b00;
@@ -1518,6 +1592,7 @@ module foggia_brg_tb;
       fabric_reset_level = 1'b1;
       fabric_released = 1'b1;
       fabric_release_cycle = fabric_cycle;
+      fabric_release_time = $realtime;
     endtask
 
     // the specified minimum length, 20 ns
@@ -1716,6 +1791,8 @@ module foggia_brg_tb;
       in_order = 1'b0;
       send_gap_pct = 0;
       s2m_target = '{8, 8};
+      ndr_target = '{-1, -1};
+      drs_target = '{-1, -1};
       hold_key.delete();
     endfunction
 
@@ -3168,7 +3245,674 @@ module foggia_brg_tb;
       wait_quiet("accepts");
     endtask
 
+    // decoder_load, credit_stall and credit_shadows
+    // decoder_load runs with +verilator+error+limit, so that a tracker assertion on a mixed decode
+    // does not stop the run before the member ports show the mix. The bench may have twelve runs,
+    // so credit_stall and credit_shadows share one (+test=credit_stall,credit_shadows).
+
+    // a clean start for the next test of a list
+    static task automatic between_tests();
+      traffic_stop = 1'b1;
+      load_watch = 1'b0;
+      credit_history_on = 1'b0;
+      members_plain();
+      pulse_both_resets();
+      wait_core_out_of_reset();
+      decoder_settled('0);
+      wait_credits();
+      fabric_cycles(4);
+    endtask
+
+    // decoder load: each request is decoded with one whole setting
+
+    static function automatic string load_routes(logic [45:0] hpa);
+      string text;
+      text = "";
+      foreach (load_settings[index]) begin
+        route_t path;
+        path = route(load_settings[index], hpa);
+        text = {text, index == 0 ? "" : ", ", load_names[index], ": ",
+                path.hit ? $sformatf("member %0d at %h", path.member, path.line) : "miss"};
+      end
+      return text;
+    endfunction
+
+    // Every member request while the watch is on must carry the member and the member line address
+    // that one of the settings in load_settings gives its host line, both from that one setting.
+    static function automatic void check_load_route(int member, logic write, logic [33:0] addr, logic [31:0] word0);
+      route_t path;
+      if (write) begin
+        logic [45:0] hpa;
+        if (!writes.exists(word0)) return;
+        hpa = writes[word0].addr;
+        foreach (load_settings[index]) begin
+          path = route(load_settings[index], hpa);
+          if (path.hit && path.member == 2'(member) && path.line == addr) return;
+        end
+        load_mixes++;
+        fail($sformatf("decoder_load (%s, k = %0d): port %0d MemWr to HPA line %h (DPA %h) reached member %0d at member line %h, from no one whole setting (%s)",
+                       load_case, load_k, writes[word0].port, hpa, route(load_settings[0], hpa).dpa, member, addr,
+                       load_routes(hpa)));
+      end else begin
+        int best;
+        foreach (load_read_addr[index]) begin
+          foreach (load_settings[which]) begin
+            path = route(load_settings[which], load_read_addr[index]);
+            if (path.hit && path.member == 2'(member) && path.line == addr) return;
+          end
+        end
+        best = -1;
+        foreach (load_read_addr[index]) begin
+          foreach (load_settings[which]) begin
+            if (best < 0 && route(load_settings[which], load_read_addr[index]).line == addr) best = index;
+          end
+        end
+        load_mixes++;
+        if (best >= 0) begin
+          fail($sformatf("decoder_load (%s, k = %0d): port %0d MemRd to HPA line %h (DPA %h) reached member %0d at member line %h, from no one whole setting (%s)",
+                         load_case, load_k, load_read_port[best], load_read_addr[best],
+                         route(load_settings[0], load_read_addr[best]).dpa, member, addr, load_routes(load_read_addr[best])));
+        end else begin
+          fail($sformatf("decoder_load (%s, k = %0d): a MemRd reached member %0d at member line %h, where no read in flight goes under one whole setting",
+                         load_case, load_k, member, addr));
+        end
+      end
+    endfunction
+
+    static function automatic logic [33:0] load_dpa(decoder_t decoder);
+      logic [63:0] span;
+      span = 64'(decoder.size) << 22;
+      return 34'({$urandom, $urandom} % span);
+    endfunction
+
+    // one MemWr and one MemRd from each port, to random lines of the range, k core cycles from now
+    static task automatic load_traffic(decoder_t decoder, int k);
+      int unsigned from;
+      from = cycle;
+      load_read_addr.delete();
+      load_read_port.delete();
+      for (int port = 0; port < 2; port++) begin
+        logic [45:0] write_addr;
+        logic [45:0] read_addr;
+        write_addr = 46'(load_dpa(decoder)) + {decoder.base, 22'd0};
+        read_addr = 46'(load_dpa(decoder)) + {decoder.base, 22'd0};
+        void'(send_write(port, write_addr, 1'b0, from + 32'(k)));
+        void'(send_read(port, read_addr, from + 32'(k)));
+        load_read_addr.push_back(read_addr);
+        load_read_port.push_back(port);
+      end
+    endtask
+
+    // a random phase of fabric_clk against core_clk
+    static task automatic load_phase();
+      fabric_slip = real'($urandom_range(2499, 0)) / 1000.0;
+      fabric_cycles(2);
+      core_cycles(int'($urandom_range(3, 0)));
+    endtask
+
+    // register writes back to back, one per fabric cycle
+    static task automatic write_burst(logic [11:0] addrs [$], logic [31:0] values [$]);
+      int ids [$];
+      logic [31:0] unused;
+      foreach (addrs[index]) ids.push_back(ahb_issue(1'b1, addrs[index], values[index]));
+      foreach (ids[index]) ahb_okay(ids[index], $sformatf("write %h", addrs[index]), unused);
+    endtask
+
+    static function automatic logic [31:0] target_word(decoder_t decoder);
+      return {18'd0, decoder.targets[7:6], 2'd0, decoder.targets[5:4], 2'd0, decoder.targets[3:2], 2'd0, decoder.targets[1:0]};
+    endfunction
+
+    // One commit of B with the traffic k core cycles after the COMMIT write: after A committed and
+    // idle (COMMIT cleared and set again), after a core reset with COMMIT clear, or after a fabric
+    // reset with A committed before it. The host holds all its M2S credits when the commit starts.
+    static task automatic load_round(decoder_t a, decoder_t b, int which, int k);
+      logic [11:0] addrs [$];
+      logic [31:0] values [$];
+      if (which == 1) begin
+        if (commit_set) decommit();
+        pulse_core_reset();
+        wait_core_out_of_reset();
+      end else if (!commit_set || decoder_now != a) begin
+        // A again, its writes back to back
+        decoder_change('0);
+        decoder_change(a);
+        addrs = '{HDM_CTRL, HDM_BASE, HDM_SIZE, HDM_INTERLEAVE, HDM_TARGET, HDM_CTRL};
+        values = '{32'd0, 32'(a.base), 32'(a.size), {25'd0, a.granularity, 2'd0, a.ways}, target_word(a), 32'd1};
+        write_burst(addrs, values);
+        commit_set = 1'b1;
+        wait_committed(1'b1, "decoder_load commit of A");
+        decoder_settled(a);
+      end
+      wait_credits();
+      if (which == 2) begin
+        pulse_fabric_reset();
+        decoder_change('0);
+      end
+      load_phase();
+      load_k = k;
+      addrs = '{HDM_BASE, HDM_SIZE, HDM_INTERLEAVE, HDM_TARGET};
+      values = '{32'(b.base), 32'(b.size), {25'd0, b.granularity, 2'd0, b.ways}, target_word(b)};
+      if (which == 0) begin
+        load_case = "A committed, then B";
+        load_settings = '{a, b};
+        load_names = '{"A", "B"};
+        decoder_change('0);
+        addrs.push_back(HDM_CTRL);
+        values.push_back(32'd0);
+        commit_set = 1'b0;
+      end else if (which == 1) begin
+        load_case = "first commit after a core reset";
+        load_settings = '{b};
+        load_names = '{"B"};
+      end else begin
+        load_case = "first commit after a fabric reset";
+        load_settings = '{a, b};
+        load_names = '{"A", "B"};
+      end
+      write_burst(addrs, values);
+      decoder_change(b);
+      reg_write(HDM_CTRL, 32'd1);
+      commit_set = 1'b1;
+      load_traffic(b, k);
+      wait_committed(1'b1, {"decoder_load: ", load_case});
+      decoder_settled(b);
+      wait_quiet({"decoder_load: ", load_case});
+    endtask
+
+    static task automatic test_decoder_load();
+      decoder_t a;
+      decoder_t b;
+      int requests_before;
+      int rounds;
+      watchdog_ns = $realtime + 300000.0;
+      a = decoder_of(32'hfd52f9, 32'h57c, 32'h40, 32'h3013, 1'b1);
+      b = decoder_of(32'hfd52f9, 32'h57c, 32'h02, 32'h2031, 1'b1);
+      members_plain();
+      load_mixes = 0;
+      rounds = 0;
+      requests_before = int'(member_requests);
+      load_watch = 1'b1;
+      // k from 0 to 69 at random phases, then twice more k up to 23, where an idle bridge loads, at new phases
+      for (int which = 0; which < 3; which++) begin
+        for (int pass = 0; pass < 3; pass++) begin
+          for (int k = 0; k < (pass == 0 ? 70 : 24); k++) begin
+            load_round(a, b, which, k);
+            rounds++;
+          end
+        end
+      end
+      load_watch = 1'b0;
+      $display("decoder_load: %0d commits with traffic around them, %0d member requests, %0d of them from mixed settings",
+               rounds, int'(member_requests) - requests_before, load_mixes);
+      quiet_and_check("decoder_load");
+    endtask
+
+    // credit stall: one port's S2M credits hold only that port
+
+    static function automatic logic [45:0] stall_hpa(logic [33:0] dpa);
+      return 46'(dpa) + {24'h10, 22'd0};
+    endfunction
+
+    // The stuck port's 8 requests to member 0 wait for S2M credits that its link withholds, and the
+    // other port's 100 reads to members 1 to 3, in sets the stuck lines do not use, must all be answered.
+    static task automatic stall_other_port(string what, int stuck, logic stuck_writes, int bound);
+      int other;
+      logic [15:0] tags [$];
+      int unsigned start;
+      int left;
+      int sent;
+      logic [33:0] dpa;
+      other = 1 - stuck;
+      if (stuck_writes) ndr_target[stuck] = 0;
+      else drs_target[stuck] = 0;
+      pulse_core_reset();
+      wait_core_out_of_reset();
+      wait_credits();
+      for (int index = 0; index < 8; index++) begin
+        // way 0 (member 0) needs DPA[3:2] = 0, so banks 0 to 3 and even sets
+        dpa = 34'(8 * (40 + 2 * (index / 4)) + index % 4);
+        if (stuck_writes) void'(send_write(stuck, stall_hpa(dpa)));
+        else void'(send_read(stuck, stall_hpa(dpa)));
+      end
+      core_cycles(300);
+      left = 0;
+      foreach (host[index]) if (index[16] == 1'(stuck)) left++;
+      if (left != 8) fail($sformatf("%s: bench: %0d of port %0d's 8 requests wait for their S2M credits, expected 8", what, left, stuck));
+      start = cycle;
+      sent = 0;
+      dpa = '0;
+      while (sent < 100) begin
+        if (dpa[3:2] != 2'd0 && dpa[8:3] != 6'd40 && dpa[8:3] != 6'd42) begin
+          tags.push_back(send_read(other, stall_hpa(dpa)));
+          sent++;
+        end
+        dpa++;
+      end
+      do begin
+        @(posedge core_clk);
+        left = 0;
+        foreach (tags[index]) if (host.exists({1'(other), tags[index]})) left++;
+      end while (left != 0 && cycle - start < bound);
+      if (left != 0) begin
+        fail($sformatf("%s: %0d of port %0d's 100 MemRd to members 1 to 3 unanswered %0d cycles after the first (bound %0d) while port %0d's 8 %s to member 0 wait for %s credits",
+                       what, left, other, cycle - start, bound, stuck, stuck_writes ? "MemWr" : "MemRd",
+                       stuck_writes ? "NDR" : "DRS"));
+      end else begin
+        $display("%s: port %0d's 100 reads answered within %0d cycles", what, other, cycle - start);
+      end
+      left = 0;
+      foreach (host[index]) if (index[16] == 1'(stuck)) left++;
+      if (left != 8) fail($sformatf("%s: bench: %0d of port %0d's 8 requests still wait for their credits, expected 8", what, left, stuck));
+      ndr_target[stuck] = -1;
+      drs_target[stuck] = -1;
+      wait_quiet(what);
+    endtask
+
+    static task automatic test_credit_stall();
+      int unsigned start;
+      int unsigned last_change;
+      int unsigned peak;
+      int unsigned drs_before;
+      watchdog_ns = $realtime + 100000.0;
+      members_plain();
+      latency_min = 2;
+      latency_max = 6;
+      commit(decoder_of(32'h10, 32'd64, 32'h02, 32'h1230, 1'b1));
+      wait_quiet("credit_stall start");
+      stall_other_port("credit_stall case 1", 0, 1'b0, 1000);
+      stall_other_port("credit_stall case 2", 1, 1'b1, 1000);
+
+      // With no DRS credit, port 0's read lines must be taken from the members until 64 wait in its
+      // read-return buffer.
+      drs_target[0] = 0;
+      pulse_core_reset();
+      wait_core_out_of_reset();
+      wait_credits();
+      member_read_lines = 0;
+      drs_before = drs_lines[0];
+      for (int index = 0; index < 80; index++) void'(send_read(0, stall_hpa(34'(4096 + index))));
+      start = cycle;
+      last_change = cycle;
+      peak = 0;
+      while (member_read_lines < 64 && cycle - last_change < 1000 && cycle - start < 5000) begin
+        @(posedge core_clk);
+        if (member_read_lines != peak) begin
+          peak = member_read_lines;
+          last_change = cycle;
+        end
+      end
+      core_cycles(50);
+      peak = member_read_lines;
+      if (drs_lines[0] != drs_before) fail("credit_stall case 3: bench: port 0 sent a DRS with no DRS credit");
+      if (peak < 64) begin
+        fail($sformatf("credit_stall case 3: only %0d of port 0's 80 read lines had their last beat taken at the member ports while port 0 held no DRS credit and sent no DRS; its read-return buffer holds 64 lines, so rsp_ready must not fall for them before 64 wait",
+                       peak));
+      end else begin
+        $display("credit_stall case 3: %0d of port 0's read lines taken at the members with no DRS credit", peak);
+      end
+      drs_target[0] = -1;
+      wait_quiet("credit_stall case 3");
+      quiet_and_check("credit_stall");
+    endtask
+
+    // credit shadows: the CREDIT registers read a count at most 16 fabric cycles old, 0 in a core reset
+
+    static function automatic logic [31:0] credit_value(int port);
+      return {3'd0, 5'(rwd_credits[port]), 3'd0, 5'(req_credits[port]), 8'(drs_held[port]), 8'(ndr_held[port])};
+    endfunction
+
+    static function automatic void note_credit_counts();
+      logic [31:0] now0;
+      logic [31:0] now1;
+      int last;
+      now0 = credit_value(0);
+      now1 = credit_value(1);
+      last = credit_history_at.size() - 1;
+      if (last >= 0 && credit_history[0][last] == now0 && credit_history[1][last] == now1) return;
+      credit_history_at.push_back($realtime);
+      credit_history[0].push_back(now0);
+      credit_history[1].push_back(now1);
+    endfunction
+
+    static function automatic void start_credit_history();
+      credit_history_at.delete();
+      credit_history[0].delete();
+      credit_history[1].delete();
+      credit_history_on = 1'b1;
+      note_credit_counts();
+    endfunction
+
+    // Each field of a CREDIT value must be one that the link model's count held at some moment in the
+    // last 16 fabric cycles. The model sees an M2S credit a cycle after the bridge counts it and an
+    // S2M credit a cycle or so before, so the fields are matched one by one, with a margin of three
+    // core cycles on either side.
+    static function automatic logic recent_count(int port, logic [31:0] value, real at);
+      real earliest;
+      real latest;
+      logic [3:0] found;
+      earliest = at - 16.0 * fabric_period - 3.0 * core_period;
+      latest = at + 3.0 * core_period;
+      found = '0;
+      for (int index = credit_history_at.size() - 1; index >= 0; index--) begin
+        real stop;
+        logic [31:0] held;
+        stop = index + 1 < credit_history_at.size() ? credit_history_at[index + 1] : 1.0e12;
+        if (stop < earliest) break;
+        if (credit_history_at[index] > latest) continue;
+        held = credit_history[port][index];
+        if (held[7:0] == value[7:0]) found[0] = 1'b1;
+        if (held[15:8] == value[15:8]) found[1] = 1'b1;
+        if (held[20:16] == value[20:16]) found[2] = 1'b1;
+        if (held[28:24] == value[28:24]) found[3] = 1'b1;
+      end
+      return found == 4'hf && value[31:29] == 3'd0 && value[23:21] == 3'd0;
+    endfunction
+
+    static function automatic string counts_then(int port, real at);
+      string text;
+      int shown;
+      text = "";
+      shown = 0;
+      for (int index = credit_history_at.size() - 1; index >= 0 && shown < 4; index--) begin
+        if (credit_history_at[index] > at + 3.0 * core_period) continue;
+        text = {$sformatf("%h", credit_history[port][index]), shown == 0 ? "" : " ", text};
+        shown++;
+        if (credit_history_at[index] < at - 16.0 * fabric_period) break;
+      end
+      return text;
+    endfunction
+
+    // CREDIT reads back to back, one per fabric cycle, with the time each was sampled
+    static task automatic credit_reads(int count, logic both);
+      int ids [$];
+      burst_value.delete();
+      burst_at.delete();
+      burst_port.delete();
+      for (int index = 0; index < count; index++) begin
+        ids.push_back(ahb_issue(1'b0, both && index % 2 == 1 ? CREDIT_P1 : CREDIT_P0, '0));
+        burst_port.push_back(both && index % 2 == 1 ? 1 : 0);
+      end
+      foreach (ids[index]) begin
+        result_t result;
+        ahb_wait(ids[index], result);
+        if (result.aborted || result.resp || result.waits != 0) fail($sformatf("AHB read of CREDIT_P%0d: aborted %0d, ERROR %0d, %0d wait states",
+                                                                             burst_port[index], result.aborted, result.resp, result.waits));
+        burst_value.push_back(result.rdata);
+        burst_at.push_back(ahb_last_at);
+      end
+    endtask
+
+    static function automatic void copy_shadow_load();
+      copy_loads++;
+      copy_last_load = $realtime;
+      if (copy_watch && copy_snapshot_changed >= 0.0) copy_gap($realtime - copy_snapshot_changed);
+    endfunction
+
+    static function automatic void copy_snapshot_change();
+      copy_snapshot_changed = $realtime;
+      if (copy_watch && copy_last_load == $realtime) copy_gap(0.0);
+    endfunction
+
+    static function automatic void copy_gap(real gap);
+      if (gap < copy_min_gap) copy_min_gap = gap;
+      if (gap < core_period) begin
+        copy_close_loads++;
+        if (copy_close_loads <= 3) $display("credit_shadows (c): the fabric loads the copy's CREDIT shadows at %0.3f ns, %0.0f ps after its credit_snapshot changed",
+                                         $realtime, gap * 1000.0);
+      end
+    endfunction
+
+    static task automatic test_credit_shadows();
+      int bad [2];
+      string first [2];
+      int resets;
+      int close_resets;
+      real step;
+      watchdog_ns = $realtime + 200000.0;
+
+      // (a) every credit held, then a 200 ns core reset with both registers read back to back
+      members_plain();
+      s2m_target = '{255, 255};
+      for (int count = 0; count < 2000; count++) begin
+        if (ndr_held[0] == 255 && drs_held[0] == 255 && ndr_held[1] == 255 && drs_held[1] == 255) break;
+        @(posedge core_clk);
+      end
+      wait_credits();
+      fabric_cycles(40);
+      reg_expect(CREDIT_P0, 32'h1010ffff, 32'hffff_ffff, "CREDIT_P0 with every credit held");
+      reg_expect(CREDIT_P1, 32'h1010ffff, 32'hffff_ffff, "CREDIT_P1 with every credit held");
+      start_credit_history();
+      core_cycles(4);
+      assert_core_reset();
+      fork
+        begin
+          #200.0;
+          release_core_reset();
+        end
+      join_none
+      credit_reads(240, 1'b1);
+      bad = '{0, 0};
+      foreach (burst_value[index]) begin
+        int port;
+        real at;
+        logic [31:0] value;
+        port = burst_port[index];
+        at = burst_at[index];
+        value = burst_value[index];
+        // the counters clear on the first core edge of the reset, so 16 fabric cycles and two core cycles on
+        if (at >= core_assert_time + 16.0 * fabric_period + 2.0 * core_period && at <= core_release_time) begin
+          if (value != 32'd0) begin
+            if (bad[port] == 0) first[port] = $sformatf("credit_shadows (a): CREDIT_P%0d reads %h %0.1f ns after core_rst_n fell, with the core in reset until %0.1f ns; expected 0, the cleared counts, from 16 fabric cycles after the assertion until the reset ends",
+                                                        port, value, at - core_assert_time, core_release_time - core_assert_time);
+            bad[port]++;
+          end
+        end else if (!recent_count(port, value, at)) begin
+          if (bad[port] == 0) first[port] = $sformatf("credit_shadows (a): CREDIT_P%0d reads %h %0.1f ns after core_rst_n fell (released at %0.1f ns), not a count of the last 16 fabric cycles (%s)",
+                                                      port, value, at - core_assert_time, core_release_time - core_assert_time,
+                                                      counts_then(port, at));
+          bad[port]++;
+        end
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (bad[port] != 0) fail($sformatf("%s (%0d of %0d reads of CREDIT_P%0d wrong)", first[port], bad[port], burst_value.size() / 2, port));
+      end
+      credit_history_on = 1'b0;
+
+      // (b) port 0's bridge holds 10 NDR credits and gets 30 more during a 60 ns fabric reset,
+      // and again from 40, 70 and 100
+      members_plain();
+      ndr_target[0] = 10;
+      pulse_core_reset();
+      wait_core_out_of_reset();
+      wait_credits();
+      for (int count = 0; count < 200 && ndr_held[0] != 10; count++) @(posedge core_clk);
+      fabric_cycles(40);
+      start_credit_history();
+      for (int variant = 0; variant < 4; variant++) begin
+        logic loaded;
+        logic [31:0] data;
+        fabric_cycles(int'($urandom_range(9, 0)));
+        #(real'($urandom_range(2500, 0)) / 1000.0);
+        reg_read(CREDIT_P0, data);
+        if (data[7:0] != 8'(10 + 30 * variant)) fail($sformatf("credit_shadows (b): CREDIT_P0 reads %h before fabric reset %0d, expected %0d NDR credits",
+                                                             data, variant, 10 + 30 * variant));
+        assert_fabric_reset();
+        ndr_target[0] = 40 + 30 * variant;
+        #60.0;
+        release_fabric_reset();
+        credit_reads(60, 1'b0);
+        loaded = 1'b0;
+        bad[0] = 0;
+        foreach (burst_value[index]) begin
+          real at;
+          logic [31:0] value;
+          at = burst_at[index];
+          value = burst_value[index];
+          if (!loaded && value == 32'd0) begin
+            if (at > fabric_release_time + 32.0 * fabric_period) begin
+              if (bad[0] == 0) first[0] = $sformatf("credit_shadows (b), fabric reset %0d: CREDIT_P0 still reads 0 %0.1f ns after fabric_rst_n rose",
+                                                    variant, at - fabric_release_time);
+              bad[0]++;
+            end
+            continue;
+          end
+          loaded = 1'b1;
+          if (!recent_count(0, value, at)) begin
+            if (bad[0] == 0) first[0] = $sformatf("credit_shadows (b), fabric reset %0d: CREDIT_P0 reads %h %0.1f ns after fabric_rst_n rose, not a count of the last 16 fabric cycles (%s); the link returned %0d NDR credits during the 60 ns reset, %0d held from then on",
+                                                  variant, value, at - fabric_release_time, counts_then(0, at), 30,
+                                                  40 + 30 * variant);
+            bad[0]++;
+          end
+        end
+        if (bad[0] != 0) fail($sformatf("%s (%0d of %0d reads wrong)", first[0], bad[0], burst_value.size()));
+        decoder_change('0);
+        decoder_settled('0);
+      end
+      credit_history_on = 1'b0;
+      members_plain();
+
+      // (c) the crossing in the copy: a 20 ns core reset swept over 25 ns of the handshake in 37 ps steps
+      copy_credit_goal[0] = {5'd16, 5'd16, 8'd255, 8'd255};
+      copy_credit_goal[1] = {5'd16, 5'd16, 8'd200, 8'd100};
+      copy_fabric_reset_level = 1'b1;
+      copy_core_reset_level = 1'b1;
+      copy_watch = 1'b0;
+      copy_loads = 0;
+      for (int count = 0; count < 400 && copy_loads < 4; count++) #1.0;
+      if (copy_loads < 4) fail("credit_shadows (c): the copy's credit handshake does not run");
+      copy_watch = 1'b1;
+      copy_close_loads = 0;
+      copy_min_gap = 1.0e9;
+      resets = 676;
+      step = 0.037;
+      close_resets = 0;
+      for (int index = 0; index < resets; index++) begin
+        int close_before;
+        int loads_before;
+        close_before = copy_close_loads;
+        @(posedge copy_credit_request);
+        #(step * index);
+        copy_core_reset_level = 1'b0;
+        #20.0;
+        copy_core_reset_level = 1'b1;
+        loads_before = copy_loads;
+        for (int count = 0; count < 300 && copy_loads < loads_before + 2; count++) #1.0;
+        if (copy_loads < loads_before + 2) begin
+          fail($sformatf("credit_shadows (c): the copy's credit handshake did not resume within 300 ns of core reset %0d", index));
+          break;
+        end
+        if (copy_close_loads != close_before) close_resets++;
+      end
+      copy_watch = 1'b0;
+      if (close_resets != 0) begin
+        fail($sformatf("credit_shadows (c): in %0d of %0d core resets swept over %0.1f ns of the credit handshake, the fabric loaded the CREDIT shadows less than one core period after credit_snapshot changed (%0d such loads, the closest %0.0f ps after the change); the snapshot must not change while the fabric can still take it",
+                       close_resets, resets, step * resets, copy_close_loads, copy_min_gap * 1000.0));
+      end else begin
+        $display("credit_shadows (c): %0d core resets, no shadow load within a core period of a snapshot change (closest %0.0f ps)",
+                 resets, copy_min_gap * 1000.0);
+      end
+      copy_core_reset_level = 1'b0;
+      copy_fabric_reset_level = 1'b0;
+      quiet_and_check("credit_shadows");
+    endtask
+
   endclass
+
+  // the credit crossing copy; its resets stay asserted unless a test releases them
+  always @(posedge copy_core_reset_level or negedge copy_core_reset_level) copy_core_rst_n = copy_core_reset_level;
+  always @(posedge copy_fabric_reset_level or negedge copy_fabric_reset_level) copy_fabric_rst_n = copy_fabric_reset_level;
+
+  brg_reset_sync copy_core_reset_sync (
+    .clk(core_clk),
+    .async_rst_n(copy_core_rst_n),
+    .test_mode(1'b0),
+    .rst_n(copy_core_rst_sync_n)
+  );
+
+  brg_reset_sync copy_fabric_reset_sync (
+    .clk(fabric_clk),
+    .async_rst_n(copy_fabric_rst_n),
+    .test_mode(1'b0),
+    .rst_n(copy_fabric_rst_sync_n)
+  );
+
+  brg_reset_sync copy_core_reset_fabric_sync (
+    .clk(fabric_clk),
+    .async_rst_n(copy_core_rst_n),
+    .test_mode(1'b0),
+    .rst_n(copy_core_rst_fabric_n)
+  );
+
+  brg_regs copy_regs (
+    .fabric_clk(fabric_clk),
+    .rst_n(copy_fabric_rst_sync_n),
+    .core_rst_n(copy_core_rst_fabric_n),
+    .hsel(1'b0),
+    .haddr(12'h000),
+    .htrans(2'b00),
+    .hwrite(1'b0),
+    .hsize(3'd2),
+    .hwdata(32'd0),
+    .hready(1'b1),
+    .commit_request(copy_commit_request),
+    .commit_decoder(copy_commit_decoder),
+    .commit_limit(copy_commit_limit),
+    .commit_wrap(copy_commit_wrap),
+    .commit_ack(copy_commit_ack),
+    .error_request(copy_error_request),
+    .error_flags(copy_error_flags),
+    .error_address(copy_error_address),
+    .error_ack(copy_error_ack),
+    .credit_request(copy_credit_request),
+    .credit_snapshot(copy_credit_snapshot),
+    .credit_ack(copy_credit_ack)
+  );
+
+  brg_core_ctrl copy_core_ctrl (
+    .core_clk(core_clk),
+    .rst_n(copy_core_rst_sync_n),
+    .commit_request(copy_commit_request),
+    .commit_decoder(copy_commit_decoder),
+    .commit_limit(copy_commit_limit),
+    .commit_wrap(copy_commit_wrap),
+    .commit_ack(copy_commit_ack),
+    .tracker_empty(1'b1),
+    .ingress_busy(2'b00),
+    .ingress_error('0),
+    .ingress_error_hpa('0),
+    .member_read_error(4'd0),
+    .member_write_error(4'd0),
+    .error_request(copy_error_request),
+    .error_flags(copy_error_flags),
+    .error_address(copy_error_address),
+    .error_ack(copy_error_ack),
+    .credit_count(copy_credit_count),
+    .credit_request(copy_credit_request),
+    .credit_snapshot(copy_credit_snapshot),
+    .credit_ack(copy_credit_ack)
+  );
+
+  // The copy's counters clear with its core reset, like the design's, and count back up by one
+  // per cycle and field to the goal that the test sets.
+  function automatic logic [25:0] copy_count_step(logic [25:0] count, logic [25:0] goal);
+    logic [25:0] next;
+    next = count;
+    if (next[7:0] < goal[7:0]) next[7:0] = next[7:0] + 8'd1;
+    if (next[15:8] < goal[15:8]) next[15:8] = next[15:8] + 8'd1;
+    if (next[20:16] < goal[20:16]) next[20:16] = next[20:16] + 5'd1;
+    if (next[25:21] < goal[25:21]) next[25:21] = next[25:21] + 5'd1;
+    return next;
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int port = 0; port < 2; port++) begin
+      copy_credit_count[port] <= !copy_core_rst_sync_n ? 26'd0 : copy_count_step(copy_credit_count[port], copy_credit_goal[port]);
+    end
+  end
+
+  always @(copy_credit_snapshot) Bench::copy_snapshot_change();
+
+  always @(posedge copy_credit_ack) Bench::copy_shadow_load();
 
   // clocks
   initial begin
@@ -3192,10 +3936,14 @@ module foggia_brg_tb;
   always @(posedge core_clk or negedge core_clk) core_edge_time = $realtime;
   always @(posedge fabric_clk or negedge fabric_clk) fabric_edge_time = $realtime;
 
+  // A test may stretch one low phase of fabric_clk by fabric_slip to move the phase between the clocks.
+  real fabric_slip = 0.0;
+
   initial begin
     #0.37;
     forever begin
-      #(fabric_period / 2.0) fabric_clk = 1'b1;
+      #(fabric_period / 2.0 + fabric_slip) fabric_clk = 1'b1;
+      fabric_slip = 0.0;
       #(fabric_period / 2.0) fabric_clk = 1'b0;
     end
   end
@@ -3220,6 +3968,7 @@ module foggia_brg_tb;
         Bench::finish_bench();
       end
     end
+    if (credit_history_on) Bench::note_credit_counts();
     if (errors > 40) Bench::finish_bench();
     @(negedge core_clk);
     if (core_reset_active) begin
@@ -3287,6 +4036,7 @@ module foggia_brg_tb;
           result.waits = 8'(data_waits);
           result.aborted = 1'b0;
           ahb_results[data_phase.id] = result;
+          ahb_done_at[data_phase.id] = $realtime;
         end
         data_valid = address_valid;
         data_phase = address_phase;
@@ -3373,24 +4123,53 @@ module foggia_brg_tb;
     Bench::wait_credits();
     Bench::members_plain();
 
-    case (test_name)
-      "directed": Bench::test_directed();
-      "random": Bench::test_random();
-      "review": Bench::test_review();
-      "hazards": Bench::test_hazards();
-      "commit": Bench::test_commit();
-      "resets": Bench::test_resets();
-      "workload": Bench::test_workload();
-      "latency": Bench::test_latency();
-      "accepts": Bench::test_accepts();
-      default: Bench::fail($sformatf("unknown test %s", test_name));
-    endcase
+    // +test= names one test, or several with commas between them, run in turn
+    begin
+      string names [$];
+      int from;
+      from = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == ",") begin
+          names.push_back(test_name.substr(from, index - 1));
+          from = index + 1;
+        end
+      end
+      foreach (names[index]) begin
+        int errors_before;
+        errors_before = errors;
+        if (index > 0) Bench::between_tests();
+        case (names[index])
+          "directed": Bench::test_directed();
+          "random": Bench::test_random();
+          "review": Bench::test_review();
+          "hazards": Bench::test_hazards();
+          "commit": Bench::test_commit();
+          "resets": Bench::test_resets();
+          "workload": Bench::test_workload();
+          "latency": Bench::test_latency();
+          "accepts": Bench::test_accepts();
+          "decoder_load": Bench::test_decoder_load();
+          "credit_stall": Bench::test_credit_stall();
+          "credit_shadows": Bench::test_credit_shadows();
+          default: Bench::fail($sformatf("unknown test %s", names[index]));
+        endcase
+        if (names.size() > 1) begin
+          if (errors == errors_before) begin
+            $display("TEST %s passed", names[index]);
+          end else begin
+            $display("TEST %s failed with %0d errors", names[index], errors - errors_before);
+            failed_tests = {failed_tests, failed_tests == "" ? " (failed: " : ", ", names[index]};
+          end
+        end
+      end
+      if (failed_tests != "") failed_tests = {failed_tests, ")"};
+    end
     Bench::finish_bench();
   end
 
   initial begin
-    #100us;
-    Bench::fail("watchdog: run did not finish in 100 us of simulated time");
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
+    Bench::fail($sformatf("watchdog: run did not finish in %0.0f us of simulated time", watchdog_ns / 1000.0));
     Bench::finish_bench();
   end
 
