@@ -408,6 +408,9 @@ module foggia_brg_tb;
   // per-channel targets that override s2m_target when not negative (0 withholds that channel's credits)
   int  ndr_target [2] = '{-1, -1};
   int  drs_target [2] = '{-1, -1};
+  // DRS credits only in cycles that are a multiple of drs_period (0 for every cycle), and their count
+  int  drs_period [2] = '{0, 0};
+  int unsigned drs_given [2];
   int  send_gap_pct = 0;
   logic rwd_second [2];
   logic [255:0] rwd_second_data [2];
@@ -1032,7 +1035,9 @@ module foggia_brg_tb;
       logic [255:0] filler;
       filler = {8{cycle * 32'h9e3779b9 + 32'(port)}};
       ndr_pulse[port] = ndr_held[port] < (ndr_target[port] >= 0 ? ndr_target[port] : s2m_target[port]);
-      drs_pulse[port] = drs_held[port] < (drs_target[port] >= 0 ? drs_target[port] : s2m_target[port]);
+      drs_pulse[port] = drs_held[port] < (drs_target[port] >= 0 ? drs_target[port] : s2m_target[port])
+                        && (drs_period[port] == 0 || cycle % drs_period[port] == 0);
+      if (drs_pulse[port]) drs_given[port]++;
       ndr_crd_in[port] <= ndr_pulse[port];
       drs_crd_in[port] <= drs_pulse[port];
 
@@ -1793,6 +1798,7 @@ module foggia_brg_tb;
       s2m_target = '{8, 8};
       ndr_target = '{-1, -1};
       drs_target = '{-1, -1};
+      drs_period = '{0, 0};
       hold_key.delete();
     endfunction
 
@@ -3508,6 +3514,213 @@ module foggia_brg_tb;
       wait_quiet(what);
     endtask
 
+    static function automatic int in_flight(int port);
+      int count;
+      count = 0;
+      foreach (host[index]) if (index[16] == 1'(port)) count++;
+      return count;
+    endfunction
+
+    // waits until every tag is answered or bound cycles have passed since start
+    static task automatic wait_answered(int port, logic [15:0] tags [$], int unsigned start, int bound, output int left);
+      do begin
+        @(posedge core_clk);
+        left = req_queue[port].size();
+        foreach (tags[index]) if (host.exists({1'(port), tags[index]})) left++;
+      end while (left != 0 && int'(cycle) - int'(start) < bound);
+    endtask
+
+    // A port 1 read to line X waits behind port 0's write to X while port 0's link withholds NDR
+    // credits. Ten earlier writes fill port 0's response and egress queues, so X's completion parks.
+    // X is done at the member then, so the read must wake at the park and return X's data, and a
+    // later read of X must not wait for port 0's credits.
+    static task automatic parked_write_waiter(string what, int bound, int again_bound);
+      logic [33:0] dpa;
+      logic [31:0] serial;
+      logic [31:0] filler;
+      logic [15:0] tags [$];
+      key_t key;
+      int unsigned start;
+      int left;
+      ndr_target[0] = 0;
+      pulse_core_reset();
+      wait_core_out_of_reset();
+      wait_credits();
+
+      for (int index = 0; index < 10; index++) filler = send_write(0, stall_hpa(34'(8 * (20 + index) + index % 8)));
+      core_cycles(150);
+      if (in_flight(0) != 10) fail($sformatf("%s: bench: %0d of port 0's 10 writes wait for NDR credits, expected 10", what, in_flight(0)));
+
+      // X in bank 4, set 50
+      dpa = 34'(8 * 50 + 4);
+      key = key_at(stall_hpa(dpa));
+      hold_key[key] = 1'b1;
+      serial = send_write(0, stall_hpa(dpa));
+      wait_member_has(key, what);
+      tags.push_back(send_read(1, stall_hpa(dpa), 0, 1'b0, 1'b1, serial));
+      core_cycles(40);
+      if (lines[key].member_reads != 0) fail($sformatf("%s: port 1's MemRd of X reached the member while port 0's MemWr to X was there", what));
+
+      // the write completes at the member and parks
+      hold_key.delete(key);
+      start = cycle;
+      wait_answered(1, tags, start, bound, left);
+      if (left != 0) begin
+        fail($sformatf("%s: port 1's MemRd of X (DPA %h) waiting behind port 0's MemWr to X unanswered %0d cycles after the write completed at the member (bound %0d), while port 0's link withholds NDR credits",
+                       what, dpa, cycle - start, bound));
+      end else begin
+        $display("%s: port 1's read behind the parked write answered %0d cycles after the write completed", what, cycle - start);
+      end
+
+      // X stays parked, and a new request to it is served at once
+      tags.delete();
+      tags.push_back(send_read(1, stall_hpa(dpa), 0, 1'b0, 1'b1, serial));
+      start = cycle;
+      wait_answered(1, tags, start, again_bound, left);
+      if (left != 0) begin
+        fail($sformatf("%s: port 1's second MemRd of X unanswered after %0d cycles (bound %0d) while port 0's write to X waits for its NDR credit",
+                       what, cycle - start, again_bound));
+      end else begin
+        $display("%s: port 1's second read of X answered in %0d cycles", what, cycle - start);
+      end
+      if (in_flight(0) != 11) fail($sformatf("%s: bench: %0d of port 0's 11 writes wait for NDR credits, expected 11", what, in_flight(0)));
+      ndr_target[0] = -1;
+      wait_quiet(what);
+    endtask
+
+    // port 1's 100 reads, in sets that port 0's trickled reads do not use
+    static function automatic void other_sets(int unsigned not_before, ref logic [15:0] tags [$]);
+      logic [33:0] dpa;
+      tags.delete();
+      dpa = '0;
+      while (tags.size() < 100) begin
+        if (dpa[8:3] < 6'd8 || dpa[8:3] > 6'd14) tags.push_back(send_read(1, stall_hpa(dpa), not_before));
+        dpa++;
+      end
+    endfunction
+
+    // Port 0 keeps seven reads in flight in each bank, in sets 8 to 14, while its link returns one DRS
+    // credit every period cycles. A slot whose read is answered is read again at the next line.
+    static function automatic void refill_slots(ref logic [15:0] slot_tag [56], ref int slot_round [56], input logic first);
+      logic queued [logic [15:0]];
+      foreach (req_queue[0][index]) queued[req_queue[0][index].tag] = 1'b1;
+      for (int slot = 0; slot < 56; slot++) begin
+        if (first || (!host.exists({1'b0, slot_tag[slot]}) && !queued.exists(slot_tag[slot]))) begin
+          if (!first) slot_round[slot]++;
+          slot_tag[slot] = send_read(0, stall_hpa(34'(slot % 8 + 8 * (8 + slot / 8) + 512 * slot_round[slot])));
+        end
+      end
+    endfunction
+
+    // At most six of port 0's responses fit in its response and egress queues, so every bank must
+    // park. Port 1's 100 reads in other sets must be answered within bound cycles.
+    static task automatic trickled_credits(string what, int period, int bound, int watch);
+      logic [15:0] slot_tag [56];
+      int slot_round [56];
+      logic [15:0] tags [$];
+      int unsigned start;
+      int unsigned given;
+      int unsigned sent;
+      int left;
+      drs_period[0] = period;
+      pulse_core_reset();
+      wait_core_out_of_reset();
+      wait_credits();
+      foreach (slot_round[slot]) slot_round[slot] = 0;
+      refill_slots(slot_tag, slot_round, 1'b1);
+      repeat (150) begin
+        @(posedge core_clk);
+        refill_slots(slot_tag, slot_round, 1'b0);
+      end
+
+      start = cycle + 2;
+      sent = drs_lines[0];
+      other_sets(start, tags);
+      do begin
+        @(posedge core_clk);
+        refill_slots(slot_tag, slot_round, 1'b0);
+        left = req_queue[1].size();
+        foreach (tags[index]) if (host.exists({1'b1, tags[index]})) left++;
+      end while (left != 0 && int'(cycle) - int'(start) < bound);
+      if (left != 0) begin
+        fail($sformatf("%s: %0d of port 1's 100 MemRd unanswered %0d cycles after the first (bound %0d) while port 0's link returns one DRS credit every %0d cycles and port 0 keeps 56 reads in flight",
+                       what, left, cycle - start, bound, period));
+      end else begin
+        $display("%s: port 1's 100 reads answered within %0d cycles, port 0 sent %0d DRS lines meanwhile", what, cycle - start,
+                 drs_lines[0] - sent);
+      end
+
+      // single credits must keep releasing parked lines
+      given = drs_given[0];
+      sent = drs_lines[0];
+      core_cycles(watch);
+      given = drs_given[0] - given;
+      sent = drs_lines[0] - sent;
+      if (sent + 1 < given) begin
+        fail($sformatf("%s: port 0 sent %0d DRS for %0d DRS credits in %0d cycles with %0d reads waiting", what, sent, given, watch,
+                       in_flight(0)));
+      end
+      drs_period[0] = 0;
+      wait_quiet(what);
+    endtask
+
+    // Writes of lines, held at their members and released in one cycle. The ports alternate.
+    static task automatic intake_burst(string what, logic [33:0] dpas [$]);
+      key_t keys [$];
+      logic [31:0] serial;
+      int errors_before;
+      errors_before = errors;
+      foreach (dpas[index]) begin
+        keys.push_back(key_at(hpa_of(dpas[index])));
+        hold_key[keys[index]] = 1'b1;
+        serial = send_write(index % 2, hpa_of(dpas[index]));
+      end
+      foreach (keys[index]) wait_member_has(keys[index], what);
+      core_cycles(4);
+      foreach (keys[index]) hold_key.delete(keys[index]);
+      wait_quiet(what);
+      if (errors != errors_before) $display("%s: %0d errors in this burst", what, errors - errors_before);
+    endtask
+
+    // Each bank takes one completion per cycle from the members' holding queues, the members taking
+    // turns. Four ways at 512 B put the member in DPA bits 4 and 3, so member m owns the sets m + 4j.
+    static function automatic void intake_lines(ref logic [33:0] dpas [$], input int bank, input int member, input int count,
+                                                input int round);
+      for (int index = 0; index < count; index++) dpas.push_back(34'(bank + 8 * (member + 4 * index) + 512 * (round + 1)));
+    endfunction
+
+    // In every bank: all four members with two completions each, so the holding queues fill; then
+    // members 1 and 3 alone, for another bank, beside the emptied queues of members 0 and 2; then
+    // member 0 alone, and member 2 alone, for the bank, beside members 1 and 3 for the other one.
+    static task automatic completion_intake(string what);
+      int round;
+      commit(make_decoder(24'h2, 13'd4, 2'd2, 3'd1, 8'b11_10_01_00));
+      latency_min = 1;
+      latency_max = 1;
+      round = 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        int other;
+        logic [33:0] dpas [$];
+        other = (bank + 3) % 8;
+        dpas.delete();
+        for (int member = 0; member < 4; member++) intake_lines(dpas, bank, member, 2, round);
+        intake_burst($sformatf("%s, bank %0d, four members", what, bank), dpas);
+        round++;
+        dpas.delete();
+        for (int member = 1; member < 4; member += 2) intake_lines(dpas, other, member, 4, round);
+        intake_burst($sformatf("%s, bank %0d, members 1 and 3 for bank %0d", what, bank, other), dpas);
+        round++;
+        for (int lone = 0; lone < 4; lone += 2) begin
+          dpas.delete();
+          intake_lines(dpas, bank, lone, 4, round);
+          for (int member = 1; member < 4; member += 2) intake_lines(dpas, other, member, 4, round);
+          intake_burst($sformatf("%s, bank %0d, member %0d alone", what, bank, lone), dpas);
+          round++;
+        end
+      end
+      $display("%s: %0d bursts of held member completions in eight banks", what, round);
+    endtask
+
     static task automatic test_credit_stall();
       int unsigned start;
       int unsigned last_change;
@@ -3552,6 +3765,11 @@ module foggia_brg_tb;
       end
       drs_target[0] = -1;
       wait_quiet("credit_stall case 3");
+
+      parked_write_waiter("credit_stall case 4", 60, 40);
+      trickled_credits("credit_stall case 5", 6, 300, 300);
+      trickled_credits("credit_stall case 6", 200, 250, 2000);
+      completion_intake("credit_stall case 7");
       quiet_and_check("credit_stall");
     endtask
 
@@ -4094,6 +4312,7 @@ module foggia_brg_tb;
       tag_counter[port] = '0;
       spec_counter[port] = '0;
       drs_lines[port] = 0;
+      drs_given[port] = 0;
       req_accepts[port] = 0;
     end
     for (int member = 0; member < 4; member++) begin
