@@ -9,15 +9,15 @@ the plan added five cases (R2-1 to R2-5), which are fixed in the RTL. A
 third review, of the parking of completions that keeps one port's withheld
 S2M credits from holding the other port, added seven (R3-1 to R3-7).
 
-All ten bench runs named in the last column pass on the RTL of the commit
+Every bench run named in the last column passes on the RTL of the commit
 that the README names, and the protocol models pass as described in
-*Foggia-BRG protocol models*. Two covering items are not met yet. The read
+*Foggia-BRG protocol models*. One covering item is not met. The read
 workload gives 735 DRS lines per 1,000 cycles against the 998 that DR5
-protects, because the bench's members return ready responses in random order
-and a member's line for one port blocks its lines for the other port. The
-ready path of DR6 now enables the output register's clock gate and meets
-timing at placement (run 009), and the clock tree report and fast-corner hold
-for DR12 wait for a routed layout. DR11's floorplan check runs in CI.
+protects (see Read-return throughput in *Foggia-BRG specification*). DR6's
+ready path and DR12's macro clock offset are held on the final layout by the
+sign-off run's slack check and by the project's clock tree check (run 035:
+setup met at SS, macros 35.8 to 65.6 ps ahead of their registers at FF).
+DR11's floorplan check runs in CI.
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +250,8 @@ for DR12 wait for a routed layout. DR11's floorplan check runs in CI.
        being offered.
      - medium
      - A parked list is offered only while its port had room in the last
-       cycle, and the turn goes to the queue after every cycle in which a
-       parked entry was offered.
+       cycle, and the queue head and a ready list take turns cycle by
+       cycle, whether or not the offer is granted.
      - ``+test=credit_stall`` (port 0 gets single DRS credits far apart
        while port 1 streams)
    * - R3-4

@@ -294,16 +294,19 @@ Parked entries form a list per port in each bank, linked through spare bits
 of their payload rows, which also hold a read's read-return line and error
 bit. Parking takes the head's payload read and, in the next cycle, the
 payload write and the tag write of the parked bit. The bank stays out of T0
-in both cycles, so the payload write meets no allocation and no lookup reads
-the tag row before the bit is in. When the port has room again, the bank
-offers the list's last parked entry to the completion arbiter, taking turns
-with its queue head. A granted parked entry reads its row, which gives the
-response its header, line and error and the list its next entry, and is
-freed like any completion. A list is offered at most every second cycle, and
-the order between responses to different lines is free. A port's reads thus
-wait at the members only when its read-return buffer is full, and its writes
-never do. The lists, the parked bit and the turn logic take about 360 um2 of
-cells after synthesis at eight banks.
+from the cycle in which the park is armed, one cycle ahead, to the cycle of
+the write, so the payload write meets no allocation and no lookup reads the
+tag row before the bit is in. When the port has room again, the bank offers
+the list's last parked entry to the completion arbiter, taking turns cycle
+by cycle with its queue head. The bank registers each list's readiness from
+its port's room in the last cycle, so its offer comes from its own flops and
+the arbiter's path is no longer than before. A granted parked entry reads
+its row, which gives the response its header, line and error and the list
+its next entry, and is freed like any completion. A list is offered at most
+every second cycle, and the order between responses to different lines is
+free. A port's reads thus wait at the members only when its read- return
+buffer is full, and its writes never do. The lists, the parked bit and the
+turn logic take about 360 um2 of cells after synthesis at eight banks.
 
 For example, with port 0's DRS credits withheld and eight reads of port 0 in
 banks 0 to 3, port 0's response queue holds four responses. Seven cycles
@@ -360,8 +363,8 @@ Hazards and their rules
      - Single port. Priority goes to the write of a parking completion's
        row, then an allocation write (a same-set pair defers its second
        write one cycle), then completion reads, then wakeup reads. The
-       bank is kept out of T0 in the cycle of a park and the cycle of its
-       write. A
+       bank is kept out of T0 while a park is armed and in the cycle after,
+       which holds the cycle of its write. A
        completion read goes out whenever the port is free and the bank
        offers a completion, granted or not, and a wakeup read waits until
        the bank offers none, so neither the payload enable nor its address

@@ -143,7 +143,7 @@ module brg_tracker
   logic                 bank_completion_head_error [NUM_BANKS];
   logic [LINE_W-1:0]    bank_completion_head_rbuf_line [NUM_BANKS];
   logic                 bank_completion_head_parked [NUM_BANKS];
-  logic [NUM_BANKS-1:0] bank_writeback_next;
+  logic [NUM_BANKS-1:0] bank_park_pending;
   logic                 bank_completion_grant [NUM_BANKS];
   logic [NUM_BANKS-1:0] bank_payload_free;
   logic [NUM_BANKS-1:0] bank_deferred_next;
@@ -369,9 +369,10 @@ module brg_tracker
     end
   end
 
-  // A bank's payload port is free for a completion read when no lookup of its own sits in T1 and
-  // no deferred pair write is due. We keep that flag here, next to the completion arbiter, from
-  // this cycle's T0 lookups and the banks' pair decisions, so the grant starts from a local flop.
+  // A bank's payload port is free for a completion read when no lookup of its own sits in T1, no
+  // deferred pair write is due and no park was armed in the cycle before, whose payload write may
+  // come now. We keep that flag here, next to the completion arbiter, from this cycle's T0 lookups
+  // and the banks' pair decisions, so the grant starts from a local flop.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       bank_payload_free <= '0;
@@ -379,7 +380,7 @@ module brg_tracker
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         bank_payload_free[bank] <= !bank_deferred_next[bank]
                                    && bank_lookup_request[bank] == 2'b00
-                                   && !bank_writeback_next[bank];
+                                   && !bank_park_pending[bank];
       end
     end
   end
@@ -921,7 +922,7 @@ module brg_tracker
       .completion_grant          (bank_completion_grant[bank]),
       .response_room             (response_room),
       .response_stalled          (response_stalled),
-      .writeback_next            (bank_writeback_next[bank]),
+      .park_pending              (bank_park_pending[bank]),
       .deferred_next             (bank_deferred_next[bank]),
       .payload_read_data         (bank_payload_read_data[bank]),
       .wake_valid                (bank_wake_valid[bank]),

@@ -45,7 +45,7 @@ module brg_tracker_bank (
   input  logic         completion_grant,
   input  logic [1:0]   response_room,
   input  logic [1:0]   response_stalled,
-  output logic         writeback_next,
+  output logic         park_pending,
   output logic         deferred_next,
   output logic [63:0]  payload_read_data,
 
@@ -212,11 +212,12 @@ module brg_tracker_bank (
     end
     tag_write_data = {4'b0, write_tag[1], 4'b0, write_tag[0]};
     tag_write_mask = {{32{write_way[1]}}, {32{write_way[0]}}};
-    if (writeback_valid) begin
-      tag_write_data = '0;
-      tag_write_data[park_entry[0] * 32 + TAG_W] = 1'b1;
-      tag_write_mask = '0;
-      tag_write_mask[park_entry[0] * 32 + TAG_W] = 1'b1;
+
+    // The parked bit is ORed in, since no allocation writes in the cycle of a park's write, which
+    // keeps the allocate decision's path to the array as it was.
+    for (int way = 0; way < 2; way++) begin
+      tag_write_data[way * 32 + TAG_W] = writeback_valid && park_entry[0] == 1'(way);
+      tag_write_mask[way * 32 + TAG_W] = write_way[way] || (writeback_valid && park_entry[0] == 1'(way));
     end
   end
 
@@ -352,10 +353,10 @@ module brg_tracker_bank (
   // keeps it out of the line compare, and its waiter is woken as after a free, because a parked line
   // is done at the member. Parked entries form a list per port, linked through spare bits of their
   // payload rows, which also hold a read's read-return line and error. Parking takes the head's
-  // payload read and a write in the next cycle, and T0 keeps the bank out for both cycles, so the
-  // payload write meets no allocation and no lookup reads the tag row before its parked bit is in. A
-  // list is served from its last parked entry, since the order between responses to different lines
-  // is free.
+  // payload read and a write in the next cycle. T0 keeps the bank out while the park is armed and
+  // for one cycle after, so the payload write meets no allocation and no lookup reads the tag row
+  // before its parked bit is in. A list is served from its last parked entry, since the order
+  // between responses to different lines is free.
   logic       payload_free;
   logic       stuck;
   logic [2:0] head_wait;
@@ -363,6 +364,7 @@ module brg_tracker_bank (
   logic       park;
   logic       park_armed;
   logic       park_armed_next;
+  logic       park_armed_last;
   logic       park_port;
   logic       park_error;
   logic [5:0] park_line;
@@ -371,7 +373,6 @@ module brg_tracker_bank (
   assign stuck = queue_valid && !response_room[queue_head.port];
   assign park = stuck && park_armed && payload_free && offer_from_queue;
   assign queue_pop = (completion_grant && offer_from_queue) || park;
-  assign writeback_next = park;
 
   always_comb begin
     head_wait_next = '0;
@@ -380,16 +381,22 @@ module brg_tracker_bank (
     end
   end
 
-  assign park_armed_next = stuck && !queue_pop && (head_wait_next == 3'd7 || response_stalled[queue_head.port]);
+  // The arming leaves out this cycle's grant, which comes late from the middle of the tracker. A
+  // granted head had room, so it is not stuck, and a head armed just after a park only parks if
+  // its own port has no room.
+  assign park_armed_next = stuck && (head_wait >= 3'd6 || response_stalled[queue_head.port]);
+  assign park_pending = park_armed;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_wait <= '0;
       park_armed <= 1'b0;
+      park_armed_last <= 1'b0;
       writeback_valid <= 1'b0;
     end else begin
       head_wait <= head_wait_next;
       park_armed <= park_armed_next;
+      park_armed_last <= park_armed;
       writeback_valid <= park;
     end
   end
@@ -404,10 +411,14 @@ module brg_tracker_bank (
   // parked lists
   // The row read by an unpark grant is on the array output in the next cycle, and its link
   // becomes the list's new first entry then, so a list is offered at most every second cycle.
+  // A list is ready when its port had room in the last cycle. The flag is registered here from
+  // the next list state, so the offer that the completion arbiter sees comes from this bank's
+  // flops through a gate or two.
   logic [1:0] list_valid;
+  logic [1:0] list_valid_next;
   logic [6:0] list_first [2];
   logic [1:0] list_busy;
-  logic [1:0] room_seen;
+  logic [1:0] list_busy_next;
   logic [1:0] list_ready;
   logic       unpark_port;
   logic       unpark_turn;
@@ -419,17 +430,19 @@ module brg_tracker_bank (
   assign row_has_next = payload_read_data[PARKED_LSB + 14];
   assign row_next = payload_read_data[PARKED_LSB + 7 +: 7];
 
-  always_comb begin
-    for (int list = 0; list < 2; list++) begin
-      list_ready[list] = list_valid[list] && !list_busy[list] && room_seen[list];
-    end
-    unpark_port = list_ready == 2'b11 ? unpark_turn : list_ready[1];
-  end
-
+  assign unpark_port = list_ready == 2'b11 ? unpark_turn : list_ready[1];
   assign unpark_granted = completion_grant && !offer_from_queue;
 
-  always_ff @(posedge core_clk) begin
-    room_seen <= response_room;
+  always_comb begin
+    for (int list = 0; list < 2; list++) begin
+      list_busy_next[list] = unpark_granted && unpark_port == 1'(list);
+      list_valid_next[list] = list_valid[list];
+      if (writeback_valid && park_port == 1'(list)) begin
+        list_valid_next[list] = 1'b1;
+      end else if (list_busy[list]) begin
+        list_valid_next[list] = row_has_next;
+      end
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -446,33 +459,26 @@ module brg_tracker_bank (
     if (!rst_n) begin
       list_valid <= '0;
       list_busy <= '0;
+      list_ready <= '0;
       unpark_turn <= 1'b0;
       offer_turn <= 1'b0;
     end else begin
-      for (int list = 0; list < 2; list++) begin
-        list_busy[list] <= unpark_granted && unpark_port == 1'(list);
-        if (writeback_valid && park_port == 1'(list)) begin
-          list_valid[list] <= 1'b1;
-        end else if (list_busy[list]) begin
-          list_valid[list] <= row_has_next;
-        end
-      end
+      list_valid <= list_valid_next;
+      list_busy <= list_busy_next;
+      list_ready <= list_valid_next & ~list_busy_next & response_room;
       if (unpark_granted) begin
         unpark_turn <= !unpark_port;
       end
-      if (!offer_from_queue && list_ready != 2'b00) begin
-        offer_turn <= 1'b0;
-      end else if (completion_grant) begin
-        offer_turn <= 1'b1;
+      if (queue_valid && list_ready != 2'b00 && !park_armed) begin
+        offer_turn <= offer_from_queue;
       end
     end
   end
 
   // completion offer
-  // The queue head and a parked entry take turns, except that an armed park keeps the head
-  // offered so that its payload row is the one read.
-  assign offer_from_queue = queue_valid
-                            && (park_armed || list_ready == 2'b00 || (!offer_turn && room_seen[queue_head.port]));
+  // The queue head and a ready list take turns cycle by cycle, except that an armed park keeps
+  // the head offered so that its payload row is the one read.
+  assign offer_from_queue = queue_valid && (park_armed || list_ready == 2'b00 || !offer_turn);
   assign offer_entry = offer_from_queue ? queue_head.entry : list_first[unpark_port];
   assign completion_head_valid = queue_valid || list_ready != 2'b00;
   assign completion_head_port = offer_from_queue ? queue_head.port : unpark_port;
@@ -548,21 +554,26 @@ module brg_tracker_bank (
   always_comb begin
     payload_enable = writeback_valid || deferred_valid || allocate_now || completion_read || wake_read;
     payload_write = writeback_valid || deferred_valid || allocate_now;
-    payload_write_data = deferred_valid ? deferred_payload : allocate_data;
-    if (writeback_valid) begin
-      payload_write_data = payload_read_data;
-      payload_write_data[PARKED_LSB +: 15] = {list_valid[park_port], list_first[park_port], park_error, park_line};
+    // An allocation never meets a deferred or parking write, so its late decision picks last.
+    payload_write_data = payload_read_data;
+    payload_write_data[PARKED_LSB +: 15] = {list_valid[park_port], list_first[park_port], park_error, park_line};
+    if (deferred_valid) begin
+      payload_write_data = deferred_payload;
+    end
+    if (allocate_now) begin
+      payload_write_data = allocate_data;
     end
     if (writeback_valid) begin
       payload_address = park_entry;
     end else if (deferred_valid) begin
       payload_address = deferred_address;
-    end else if (allocate_now) begin
-      payload_address = allocate_address;
     end else if (completion_head_valid) begin
       payload_address = offer_entry;
     end else begin
       payload_address = wake_pick;
+    end
+    if (allocate_now) begin
+      payload_address = allocate_address;
     end
   end
 
@@ -649,13 +660,13 @@ module brg_tracker_bank (
 
   // The block is worked out a cycle ahead and registered beside the T0 logic, because T0 sits
   // in the middle of the tracker and the banks are spread along its column.
-  assign allocation_block = completion_full || woken_pending || completion_wait == 2'd3 || park_armed || writeback_valid;
+  assign allocation_block = completion_full || woken_pending || completion_wait == 2'd3 || park_armed || park_armed_last;
   assign allocation_block_next = rst_n
                                  && (completion_count + 3'(completion_push) - 3'(queue_pop) == 3'(COMPLETION_DEPTH)
                                      || woken_any
                                      || completion_wait_next == 2'd3
                                      || park_armed_next
-                                     || park);
+                                     || park_armed);
 
   always_ff @(posedge core_clk) begin
     allocation_block_check <= allocation_block_next;
@@ -734,7 +745,7 @@ module brg_tracker_bank (
       assert (32'(writeback_valid) + 32'(deferred_valid) + 32'(allocate_now) + 32'(completion_read) + 32'(wake_read) <= 1);
       assert (!completion_grant || completion_read);
       assert (!(completion_push && completion_full));
-      assert (!writeback_valid || (!deferred_valid && lookup_valid == 2'b00));
+      assert (!writeback_valid || (!deferred_valid && lookup_valid == 2'b00 && park_armed_last));
       assert (!unpark_granted || valid[list_first[unpark_port]]);
       assert (!(writeback_valid && list_busy[park_port]));
       assert (!(deferred_valid && lookup_valid != 2'b00));
