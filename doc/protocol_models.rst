@@ -24,17 +24,26 @@ clock edges. The model contains:
   for the T0 request that a replay sends back
 - lines A and B in bank 0 set 0, and line C in a set of its own, placed in bank 0 (bank conflicts) or
   in bank 1 (two banks in parallel), two ways per set
-- per entry the valid, waiting and woken state, the tag array with stale tags left by freed entries,
-  the previous cycle's allocation for the T1 bypass, and the deferred payload write of a same-set pair
-- per bank the single payload port, a two-entry completion queue and the pair's bank block
+- per entry the valid, waiting, woken and parked state, the tag array with stale tags left by freed
+  entries and the parked bit, the previous cycle's allocation for the T1 bypass, and the deferred
+  payload write of a same-set pair
+- per bank the single payload port, a two-entry completion queue, the pair's bank block, and the park
+  write and wakeup check that follow a park
+- response room for the completions that the banks offer, as an input of each clock
 - one member issue queue (1-way interleave, the worst case for pushes), its two-push limit and the
   registered almost-full flag at eight entries less four
 - the priority bit for bank conflicts and same-set pairs, and the replay priority and set reservation
 
-The two ports send six requests in all, in any order and to any line, with any idle cycles in
-between. The member takes and completes queued requests in any order and at any time. The tracker
-treats reads and writes alike, so every request is modelled as a read of the line followed by a write
-of a new value. The checks are:
+The two ports send a fixed number of requests in all, in any order and to any line, with any idle
+cycles in between. The member takes and completes queued requests in any order and at any time. The
+tracker treats reads and writes alike, so every request is modelled as a read of the line followed by
+a write of a new value.
+
+Response room is set by the constant ``RESPONSE_ROOM``. At 0 it is always high, so nothing parks,
+and these runs send six requests. At 1 any completion that a bank offers can find no room, in any
+cycle and for as long as the model chooses, and these runs send four requests. At 2 port 0 never has
+room, as when its link withholds S2M credits for good, while port 1 always has room. These runs also
+send four requests and record the port of each entry. The checks are:
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +53,12 @@ of a new value. The checks are:
      - Rule
    * - One owner per line
      - invariant
-     - At most one issued entry and one waiter per line
+     - At most one issued entry and one waiter per line. A parked entry is not counted, because its
+       line is done at the member
    * - Waiter is woken
      - invariant
-     - A waiter has its head in the other way, or a wakeup check on it is due
+     - A waiter has its head in the other way and not parked, or a wakeup check on it is due (after a
+       free or after a park write)
    * - Data
      - assertion
      - A request reads the value of the last request allocated before it on its line, and an idle line
@@ -60,14 +71,42 @@ of a new value. The checks are:
      - At most two issue queue pushes per cycle
    * - Payload port
      - assertion
-     - At most one payload write per bank per cycle, and no allocation overwrites a row whose completion
-       read is pending
+     - At most one payload write per bank per cycle, park writes included, and no allocation overwrites
+       a row whose completion read is pending
+   * - Park and grant
+     - assertion
+     - No queue head parks in a cycle in which it is granted
    * - Starvation
      - assertion
      - A replayed request is overtaken in its set by the other port at most twice
    * - Deadlock
      - liveness
-     - From every state the tracker can drain to empty
+     - From every state the tracker can drain to empty. With no room for port 0, from every state
+       each entry of port 0 can park and each entry of port 1 be freed, and requests stay in a port
+       only while some set has both ways parked
+
+Parking
+~~~~~~~
+
+In each clock a bank does one of the following with its completions: it grants nothing, grants its
+queue head, parks its queue head, or grants its lowest or its highest parked entry. Granting nothing
+stands for a head whose port has no room, and its payload read still takes the payload port. The
+seven-cycle wait is not counted. A head can park in any cycle in which it has no room, and a parked
+entry is granted only in a cycle in which it has room. Whether the head or a parked entry goes first
+is a free choice as well, which covers every order of taking turns.
+
+A park in cycle n takes the head's payload read, removes the head from the queue and marks the entry
+parked. In cycle n+1 the park write takes the payload port. The bank is kept out of T0 in both cycles,
+for port grants and wakeups alike, and only in the cycles of a park that happens. The parked bit is in
+the tag row from cycle n+2, so a row read in T0 from then on leaves the entry out of the compare,
+while the entry stays valid and holds its way. The wakeup check on the other way runs in cycle n+2.
+
+For example, line B in way 0 of set 0 completes with a waiter for B in way 1. B parks in cycle 10,
+its park write takes cycle 11, and the check in cycle 12 wakes the waiter, which is then issued as
+after a free. A request for B that T0 grants in cycle 12 or later misses the parked entry and hits
+the woken one. The parked entry still holds the other way, so the request replays until that entry is
+granted. A granted parked entry is freed, and the wakeup check runs in the next cycle as for any
+completion.
 
 Message model
 -------------
@@ -127,13 +166,25 @@ Both models pass as specified. Each rule switched off gives its counterexample.
      - Result
    * - ``messages``
      - nothing
-     - pass, 3,871,400 states, 56 s
+     - pass, 3,871,400 states, 47 s
    * - ``pipeline_one_bank``
-     - nothing, line C in bank 0
-     - pass, 960,979 states, 115 s
+     - nothing, line C in bank 0, room always high, six requests
+     - pass, 960,979 states, 114 s
    * - ``pipeline_two_banks``
-     - nothing, line C in bank 1
-     - pass, 1,052,921 states, 115 s
+     - nothing, line C in bank 1, room always high, six requests
+     - pass, 1,052,921 states, 118 s
+   * - ``pipeline_parking_one_bank``
+     - nothing, line C in bank 0, room can drop, four requests
+     - pass, 118,745 states, 17 s
+   * - ``pipeline_parking_two_banks``
+     - nothing, line C in bank 1, room can drop, four requests
+     - pass, 117,657 states, 32 s
+   * - ``pipeline_withheld_one_bank``
+     - nothing, line C in bank 0, no room for port 0, four requests
+     - pass, 236,614 states, 20 s
+   * - ``pipeline_withheld_two_banks``
+     - nothing, line C in bank 1, no room for port 0, four requests
+     - pass, 216,852 states, 26 s
    * - ``pipeline_replay_alone``
      - replay returns the port's T0 request (DR1)
      - port order
@@ -152,6 +203,24 @@ Both models pass as specified. Each rule switched off gives its counterexample.
    * - ``pipeline_no_reservation``
      - set reservation after a replay
      - replayed request overtaken too often
+   * - ``pipeline_no_parking``
+     - a head without room parks (no room for port 0)
+     - tracker drains (liveness)
+   * - ``pipeline_park_with_room``
+     - a head parks only in a cycle without room (no room for port 0)
+     - completion parked and granted in one cycle
+   * - ``pipeline_parked_compared``
+     - parked bit keeps the entry out of the line compare
+     - waiter is woken
+   * - ``pipeline_park_no_wake``
+     - waiter woken at park
+     - waiter is woken
+   * - ``pipeline_park_no_block``
+     - bank out of T0 in the cycle of a park
+     - two payload writes in one cycle
+   * - ``pipeline_park_write_no_block``
+     - bank out of T0 in the cycle of the park write
+     - waiter is woken
    * - ``messages_copy_at_set``
      - holding register written only between handshakes
      - mix of two settings
@@ -171,12 +240,15 @@ Both models pass as specified. Each rule switched off gives its counterexample.
      - no M2S credit until the decoder is reloaded
      - decode miss after a core reset
 
-The whole script took 7.5 minutes on four threads.
+The runs from ``pipeline_replay_alone`` to ``pipeline_no_reservation`` keep room always high and
+send six requests. The parking runs after them send four requests, with room that can drop unless
+the table says there is none for port 0. The whole script took 10.5 minutes on four threads.
 
 Counterexamples
 ---------------
 
-Each trace is the shortest that the run found. Pipeline steps are one clock each unless a member
+Each trace is one that a run found, kept short by the breadth-first search. With four threads a later
+run can report a different trace for the same rule. Pipeline steps are one clock each unless a member
 action is named. Each one is a directed testbench case.
 
 ``pipeline_replay_alone`` (DR1). Port 0 sends B then A, and port 1 sends C, A, C. The two A requests
@@ -203,6 +275,33 @@ allocates a second head for B.
 set full and replays. Its round trip takes two cycles, so it never meets port 0's next A in T0, and
 the priority given by the replay is never used. Each freed way goes to port 0's next A (a head, then a
 waiter), and port 1's A replays again. Port 1 is starved for as long as port 0 streams.
+
+``pipeline_no_parking``. Port 1 sends A and B, which take both ways of set 0. A completes and is
+freed, and port 0's A allocates the free way. Port 1 sends A again, which will replay while the set is
+full. From this state port 1's lines can never all be freed. Port 0's A completes and stays at the head of bank 0's
+completion queue without room, port 1's B completes behind it and is never granted, and port 1's A
+replays for good.
+
+``pipeline_park_with_room``. Port 1's B completes and, with the rule off, parks in a cycle in which
+port 1 has room. The head is granted and parked together, so its response would be formed at the
+grant and again when the parked entry is granted.
+
+``pipeline_parked_compared``. Port 0's A completes and parks. Port 1's A is granted in T0 after the
+park write, hits the parked entry and becomes its waiter in the other way. The wakeup check after the
+park write has already run, so the waiter waits until the parked entry is granted, which needs port
+0's room.
+
+``pipeline_park_no_wake``. Port 1 sends B twice, and the second B waits behind the first. The first
+completes and parks, and without the wakeup at park its waiter waits until port 1 has room again.
+
+``pipeline_park_no_block``. Port 0's A completes and parks in the cycle in which T0 grants port 1's
+A. In the next cycle port 1's A allocates as the waiter, and its payload write meets the park write.
+
+``pipeline_park_write_no_block``. C is allocated in bank 1, completes and parks. Port 1's next C is
+granted in T0 in the cycle of the park write and reads the tag row before the parked bit is in. It
+hits the parked entry and becomes its waiter in the cycle of the wakeup check, which reads the
+waiting bits from before that cycle and misses it. The trace starts with a same-set pair of A in
+bank 0, which takes no part.
 
 ``messages_copy_at_set``. Software sets COMMIT and clears it while the copy is under way, so the
 request that follows is already stale. Software sets COMMIT again while that request is up, and the
@@ -263,8 +362,8 @@ The plan left these points open, and the pipeline model settles them as follows.
   again in the next cycle.
 - When a wakeup takes a port slot and both ports could go, the port without priority waits and then
   gets priority, as after a bank conflict.
-- A completion read is granted in any cycle in which no allocation write (T1 or deferred) uses its
-  bank's payload port.
+- A completion read goes out in any cycle in which no write (T1, deferred or park write) uses its
+  bank's payload port, and it is granted if its port has room.
 - The almost-full flag is registered from the queue count at the end of the cycle and stops every T0
   grant, wakeups included. A full completion queue stops port grants into its bank.
 - T0 grants do not wait for the same cycle's T1 outcome. A replay cancels its own port's T0 grant, and
@@ -276,25 +375,42 @@ The plan left these points open, and the pipeline model settles them as follows.
 What is left out
 ----------------
 
-- Sizes: three lines, two sets, two ways, one member and six requests in all. Six requests take
-  about two minutes per placement of line C, so longer streams were not tried. The starvation bound
-  is checked with a counter, not under fairness, so it holds only for these six requests.
+- Sizes: three lines, two sets, two ways, one member, and six requests in all with room always high
+  or four with parking. Six requests take about two minutes per placement of line C, so longer
+  streams were not tried. With parking, five requests took 150 to 250 s per run and one run went past
+  five minutes, so the parking runs send four. The starvation bound is checked with a counter, not
+  under fairness, so it holds only for these requests.
+- Parking is checked with four requests only. The starvation counterexample needs six, so the
+  starvation bound and long replay sequences are not checked with parked lines in a set.
+- The seven-cycle wait and the seven cycles without room are not counted, and a head parks in any
+  cycle without room. The parked lists, their links through the payload rows, their last-in order and
+  the limit of one offer every second cycle are not modelled. A bank grants its lowest or its highest
+  parked entry, so with line C in bank 0, where a bank can hold four parked entries, the middle two
+  are never granted first.
+- Room is chosen for each offered completion, not per port, except in the runs without room for
+  port 0. The response queues, the completion arbiter across banks (each bank is granted on its own)
+  and the holding queues between the members and the banks are not modelled. Only port 0 loses its
+  room for good, from the start, and port 1 then always has room.
+- Tag writes are not counted against the tag array's write port. The bank is out of T0 in the cycle
+  of a park, so no allocation writes a tag row in the cycle of the park write.
 - The issue queue is unordered: the member may take any queued request. Per line only one request is
   ever issued, so this loses nothing for ordering. The queue cannot overflow at this size, so only
   the almost-full stall is exercised, not the margin of four.
 - The member does not split a request into take and complete: in the pipeline model it performs and
-  completes in one step, at any time. The S2M response path, its credits and rsp_ready back-pressure
-  are not in the pipeline model.
+  completes in one step, at any time. Of the S2M response path only the response room is in the
+  pipeline model. Its credits, the read-return buffer (which holds a parked read's data and error
+  bit) and rsp_ready back-pressure are not.
 - Opcodes are not told apart in the pipeline model. The message model has reads and writes but only one
   outstanding request per port, so per-port ordering is left to the pipeline model.
 - Decode misses, the ingress queues and the credits are one slot each in the message model. Error
   reporting, credit shadows, the member interfaces and the buffers are not modelled.
 - Clock ratios are not modelled. Each side steps on its own, and the reset length is a condition on
   reset release, not a cycle count.
-- Three timing changes made in the RTL after the models were run are not in the pipeline model.
+- Three timing changes made in the RTL are not in the pipeline model.
   The wakeup is picked among the banks one cycle before it takes its T0 slot, a T0 grant whose
   member queue is nearly full reads the tag row but leaves the request in T0, and a wakeup's
   payload read waits until its bank's completion queue is empty. Each delays a step, and the
-  woken entry stays valid while it waits, so we expect the rules to hold. The models were not
-  changed or run again, so this rests on the bench's ``+test=hazards`` run (waiters in every set,
-  completion bursts into one bank, full member queues) and the other bench runs.
+  woken entry stays valid while it waits, so we expect the rules to hold. The model was extended for
+  parking but still steps these three as before, so they rest on the bench's ``+test=hazards`` run
+  (waiters in every set, completion bursts into one bank, full member queues) and the other bench
+  runs.

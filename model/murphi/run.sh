@@ -49,6 +49,9 @@ check() {
   states=$(grep -o '[0-9]* states, [0-9]* rules fired' "$out/$name.log" | head -1)
   local message
   message=$(grep -A2 'error trace for the error' "$out/$name.log" | sed -n 3p | sed 's/^[[:space:]]*//')
+  if [ -z "$message" ]; then
+    message=$(grep -m1 'liveness property .* violated' "$out/$name.log" | sed 's/^[[:space:]]*//')
+  fi
 
   if [ $status -eq 124 ]; then
     echo "FAIL $name: over $limit s"
@@ -79,17 +82,29 @@ check messages_drain_kept bridge_messages.m "loaded a decoder after the request 
 check messages_short_reset bridge_messages.m "mix of two decoder settings" RESET_SEEN_BY_CORE=false
 check messages_early_credits bridge_messages.m "decode miss after a core reset" CREDITS_AFTER_LOAD=false
 
-# pipeline, design as specified, line C in bank 0 (bank conflicts) and in bank 1 (parallel banks)
-check pipeline_one_bank tracker_pipeline.m pass C_BANK=0
-check pipeline_two_banks tracker_pipeline.m pass C_BANK=1
+# pipeline, design as specified, line C in bank 0 (bank conflicts) and in bank 1 (parallel banks),
+# six requests with response room always high, then four requests with parking
+check pipeline_one_bank tracker_pipeline.m pass C_BANK=0 RESPONSE_ROOM=0 REQUESTS=6
+check pipeline_two_banks tracker_pipeline.m pass C_BANK=1 RESPONSE_ROOM=0 REQUESTS=6
+check pipeline_parking_one_bank tracker_pipeline.m pass C_BANK=0
+check pipeline_parking_two_banks tracker_pipeline.m pass C_BANK=1
+check pipeline_withheld_one_bank tracker_pipeline.m pass C_BANK=0 RESPONSE_ROOM=2
+check pipeline_withheld_two_banks tracker_pipeline.m pass C_BANK=1 RESPONSE_ROOM=2
 
 # pipeline, one rule taken out at a time
-check pipeline_replay_alone tracker_pipeline.m "port order" REPLAY_WITH_T0=false
-check pipeline_wakeup_no_slot tracker_pipeline.m "more than two issue queue pushes" WAKE_TAKES_PORT_SLOT=false C_BANK=1
-check pipeline_pair_no_block tracker_pipeline.m "two payload writes in one cycle" PAIR_BLOCKS_BANK=false C_BANK=0
-check pipeline_free_at_completion tracker_pipeline.m "payload row overwritten" FREE_AT_PAYLOAD_READ=false
-check pipeline_no_bypass tracker_pipeline.m "one owner per line" T1_BYPASS=false
-check pipeline_no_reservation tracker_pipeline.m "overtaken too often" SET_RESERVATION=false REQUESTS=6
+six="RESPONSE_ROOM=0 REQUESTS=6"
+check pipeline_replay_alone tracker_pipeline.m "port order" REPLAY_WITH_T0=false $six
+check pipeline_wakeup_no_slot tracker_pipeline.m "more than two issue queue pushes" WAKE_TAKES_PORT_SLOT=false C_BANK=1 $six
+check pipeline_pair_no_block tracker_pipeline.m "two payload writes in one cycle" PAIR_BLOCKS_BANK=false C_BANK=0 $six
+check pipeline_free_at_completion tracker_pipeline.m "payload row overwritten" FREE_AT_PAYLOAD_READ=false $six
+check pipeline_no_bypass tracker_pipeline.m "one owner per line" T1_BYPASS=false $six
+check pipeline_no_reservation tracker_pipeline.m "overtaken too often" SET_RESERVATION=false $six
+check pipeline_no_parking tracker_pipeline.m "tracker drains" PARKING=false RESPONSE_ROOM=2
+check pipeline_park_with_room tracker_pipeline.m "parked and granted in one cycle" PARK_ONLY_WITHOUT_ROOM=false RESPONSE_ROOM=2
+check pipeline_parked_compared tracker_pipeline.m "waiter is woken" PARK_OUT_OF_COMPARE=false
+check pipeline_park_no_wake tracker_pipeline.m "waiter is woken" WAKE_AT_PARK=false
+check pipeline_park_no_block tracker_pipeline.m "two payload writes in one cycle" PARK_BLOCKS_BANK=false
+check pipeline_park_write_no_block tracker_pipeline.m "waiter is woken" PARK_WRITE_BLOCKS_BANK=false
 
 if [ $failures -ne 0 ]; then
   echo "$failures model check(s) failed"

@@ -10,16 +10,30 @@ const
   REPLAY_PRIORITY: true;
   SET_RESERVATION: true;
   T1_BYPASS: true;
+  PARKING: true;
+  PARK_ONLY_WITHOUT_ROOM: true;
+  PARK_OUT_OF_COMPARE: true;
+  WAKE_AT_PARK: true;
+  PARK_BLOCKS_BANK: true;
+  PARK_WRITE_BLOCKS_BANK: true;
 
   -- bank of line C: 0 gives bank conflicts, 1 gives parallel banks
   C_BANK: 1;
+
+  -- response room: 0 keeps it high, 1 lets any offered completion find none,
+  -- 2 gives port 1 room always and port 0 never, as when its link withholds S2M credits
+  RESPONSE_ROOM: 1;
+
+  -- completion choices per bank in a clock, one where they cannot differ
+  BANK0_CHOICES: (RESPONSE_ROOM = 0 ? 1 : (RESPONSE_ROOM = 2 ? 3 : 5));
+  BANK1_CHOICES: (C_BANK = 0 ? 1 : BANK0_CHOICES);
 
   -- sizes
   CQ_DEPTH: 2;
   ISSUE_DEPTH: 8;
   ISSUE_ROOM: 4;
   OVERTAKE_LIMIT: 2;
-  REQUESTS: 6;
+  REQUESTS: 4;
 
 type
   port_t: 0..1;
@@ -32,7 +46,10 @@ type
   seq_t: 0..3;
   -- 0 is no request, else line + 1
   offer_t: 0..3;
-  phase_t: enum { FREE, WAITING, WOKEN, WAKING, QUEUED, DONE };
+  action_t: 0..4;
+  bank0_choice_t: 0..BANK0_CHOICES-1;
+  bank1_choice_t: 0..BANK1_CHOICES-1;
+  phase_t: enum { FREE, WAITING, WOKEN, WAKING, QUEUED, DONE, PARKED };
 
   request_t: record
     valid: boolean;
@@ -43,6 +60,7 @@ type
 
   entry_t: record
     phase: phase_t;
+    port: port_t;
     value: bit_t;
     fresh: boolean;
     late: boolean;
@@ -73,6 +91,8 @@ var
   blocked: array [bank_t] of boolean;
   cq: array [bank_t] of completion_queue_t;
   freed: array [bank_t] of freed_t;
+  park_write: array [bank_t] of freed_t;
+  park_check: array [bank_t] of freed_t;
   almost_full: boolean;
   priority: port_t;
   reserved: array [port_t] of reservation_t;
@@ -123,14 +143,77 @@ begin
   return r.replayed & set_of(r.line) = s;
 end;
 
+function bank_of_entry(e: entry_id): bank_t;
+begin
+  return bank_of(set_of_entry(e));
+end;
+
+-- parked lines are done at the member
 function line_idle(l: line_t): boolean;
 begin
   for x: entry_id do
-    if ent[x].phase != FREE then
+    if ent[x].phase != FREE & ent[x].phase != PARKED then
       if tags[x] = l then return false; endif;
     endif;
   endfor;
   return true;
+end;
+
+function parked_count(b: bank_t): 0..4;
+var
+  count: 0..4;
+begin
+  count := 0;
+  for x: entry_id do
+    if ent[x].phase = PARKED & bank_of_entry(x) = b then count := count + 1; endif;
+  endfor;
+  return count;
+end;
+
+-- the lowest or the highest parked entry of a bank
+function parked_entry(b: bank_t; highest: boolean): entry_id;
+var
+  found: entry_id;
+begin
+  undefine found;
+  for x: entry_id do
+    if ent[x].phase = PARKED & bank_of_entry(x) = b then
+      if highest | isundefined(found) then found := x; endif;
+    endif;
+  endfor;
+  return found;
+end;
+
+-- 0 grants nothing, 1 grants the queue head, 2 parks it, 3 and 4 grant the lowest and the
+-- highest parked entry
+function action_choice(b: bank_t; a: action_t): boolean;
+var
+  h: entry_id;
+begin
+  if a >= 3 then
+    if RESPONSE_ROOM != 1 then return false; endif;
+    return parked_count(b) > a - 3;
+  endif;
+  if RESPONSE_ROOM = 0 then return true; endif;
+  if cq[b].count = 0 then return a = 0; endif;
+  h := cq[b].slot[0];
+  if ent[h].phase != DONE then return a = 1; endif;
+  if RESPONSE_ROOM = 2 & ent[h].port = 1 then
+    return a = 1 | (a = 2 & PARKING & !PARK_ONLY_WITHOUT_ROOM);
+  endif;
+  if a = 2 then return PARKING; endif;
+  return RESPONSE_ROOM = 1 | a = 0;
+end;
+
+function in_flight(e: entry_id): boolean;
+begin
+  return ent[e].phase != FREE & ent[e].phase != WAITING & ent[e].phase != PARKED;
+end;
+
+function check_due(f: freed_t; e: entry_id): boolean;
+begin
+  if !f.valid then return false; endif;
+  return f.id = e;
 end;
 
 procedure free_entry(e: entry_id);
@@ -145,12 +228,9 @@ begin
   r.valid := false;
 end;
 
--- one clock edge, with what each ingress offers in this cycle
-ruleset offer0: offer_t; offer1: offer_t do
-rule "clock"
-  (offer0 = 0 | (!held[0].valid & sent < REQUESTS))
-  & (offer1 = 0 | (!held[1].valid & (sent + 1 < REQUESTS | (offer0 = 0 & sent < REQUESTS))))
-==>
+-- one clock edge, with what each ingress offers and what each bank does with its
+-- completions in this cycle
+procedure clock(offer0: offer_t; offer1: offer_t; action0: action_t; action1: action_t);
 var
   old_ent: array [entry_id] of entry_t;
   old_tags: array [entry_id] of line_t;
@@ -165,6 +245,12 @@ var
   bank_taken: array [bank_t] of boolean;
   new_blocked: array [bank_t] of boolean;
   new_freed: array [bank_t] of freed_t;
+  new_park_write: array [bank_t] of freed_t;
+  new_park_check: array [bank_t] of freed_t;
+  park_hold: array [bank_t] of boolean;
+  action: array [bank_t] of action_t;
+  serve: boolean;
+  park: boolean;
   new_priority: port_t;
   next_t0: array [port_t] of request_t;
   next_t1: array [port_t] of request_t;
@@ -197,8 +283,21 @@ begin
   old_tags := tags;
   pushes := 0;
   new_priority := priority;
+  action[0] := action0;
+  action[1] := action1;
+  -- room always high
+  for x: bank_t do
+    if RESPONSE_ROOM = 0 & cq[x].count > 0 then
+      action[x] := 1;
+    endif;
+  endfor;
   for x: bank_t do
     writes[x] := 0;
+    park_hold[x] := false;
+    undefine new_park_write[x];
+    new_park_write[x].valid := false;
+    undefine new_park_check[x];
+    new_park_check[x].valid := false;
     read_used[x] := false;
     bank_taken[x] := false;
     new_blocked[x] := false;
@@ -223,6 +322,15 @@ begin
         ent[x].late := false;
       endif;
       ent[x].fresh := false;
+    endif;
+  endfor;
+
+  -- park write of last cycle's park
+  for x: bank_t do
+    if park_write[x].valid then
+      writes[x] := writes[x] + 1;
+      park_hold[x] := PARK_WRITE_BLOCKS_BANK;
+      new_park_check[x] := park_write[x];
     endif;
   endfor;
 
@@ -293,6 +401,11 @@ begin
         endif;
         allocated[p] := true;
         alloc_set[p] := s;
+        -- the port matters only when room goes by port, and leaving it undefined
+        -- otherwise keeps the other runs at their size
+        if RESPONSE_ROOM = 2 then
+          ent[target].port := p;
+        endif;
         ent[target].value := version[l];
         version[l] := 1 - version[l];
         ent[target].fresh := true;
@@ -323,22 +436,46 @@ begin
     endif;
   endfor;
 
-  -- completion reads take the payload port left by allocations
+  -- completion reads take the payload port left by writes
   for x: bank_t do
-    if writes[x] = 0 & cq[x].count > 0 then
-      e := cq[x].slot[0];
-      for i: 0..CQ_DEPTH-2 do
-        if i + 1 < cq[x].count then
-          cq[x].slot[i] := cq[x].slot[i + 1];
-        endif;
-      endfor;
-      cq[x].count := cq[x].count - 1;
-      undefine cq[x].slot[cq[x].count];
+    if writes[x] = 0 & action[x] >= 3 then
+      e := parked_entry(x, action[x] = 4);
       read_used[x] := true;
-      if FREE_AT_PAYLOAD_READ then
+      free_entry(e);
+      new_freed[x].valid := true;
+      new_freed[x].id := e;
+
+    -- the queue head is read whenever it is offered, granted or not
+    elsif writes[x] = 0 & cq[x].count > 0 then
+      e := cq[x].slot[0];
+      read_used[x] := true;
+      serve := action[x] = 1;
+      park := action[x] = 2;
+      if RESPONSE_ROOM = 2 & park then
+        serve := ent[e].port = 1;
+      endif;
+      if serve & park then
+        error "completion parked and granted in one cycle";
+      endif;
+      if serve | park then
+        for i: 0..CQ_DEPTH-2 do
+          if i + 1 < cq[x].count then
+            cq[x].slot[i] := cq[x].slot[i + 1];
+          endif;
+        endfor;
+        cq[x].count := cq[x].count - 1;
+        undefine cq[x].slot[cq[x].count];
+      endif;
+      if serve & FREE_AT_PAYLOAD_READ then
         free_entry(e);
         new_freed[x].valid := true;
         new_freed[x].id := e;
+      endif;
+      if park then
+        ent[e].phase := PARKED;
+        new_park_write[x].valid := true;
+        new_park_write[x].id := e;
+        park_hold[x] := PARK_BLOCKS_BANK;
       endif;
     endif;
   endfor;
@@ -367,13 +504,24 @@ begin
       new_freed[x].valid := false;
     endfor;
   endif;
+
+  -- wakeup check on the other way of a parked entry, after its park write
+  for x: bank_t do
+    if WAKE_AT_PARK & park_check[x].valid then
+      o := other_way(park_check[x].id);
+      if old_ent[o].phase = WAITING then
+        ent[o].phase := WOKEN;
+      endif;
+    endif;
+  endfor;
+
   -- T0 wakeup grant, lowest entry first
   slots := 2;
   wake_found := false;
   for x: entry_id do
     if !wake_found & old_ent[x].phase = WOKEN & !almost_full then
       b := bank_of(set_of_entry(x));
-      if !blocked[b] then
+      if !blocked[b] & !park_hold[b] then
         wake_found := true;
         bank_taken[b] := true;
         if WAKE_TAKES_PORT_SLOT then
@@ -392,7 +540,7 @@ begin
     eligible[x] := false;
     if t0[x].valid & !almost_full then
       b := bank_of(set_of(t0[x].line));
-      eligible[x] := !blocked[b] & !bank_taken[b] & cq[b].count < CQ_DEPTH;
+      eligible[x] := !blocked[b] & !park_hold[b] & !bank_taken[b] & cq[b].count < CQ_DEPTH;
       if reserved[1 - x].valid then
         if reserved[1 - x].set = set_of(t0[x].line) then
           eligible[x] := false;
@@ -494,8 +642,18 @@ begin
         next_t1[x] := t0[x];
         s := set_of(t0[x].line);
         for w: way_t do
-          if !isundefined(old_tags[s * 2 + w]) then
-            next_row[x][w] := old_tags[s * 2 + w] = t0[x].line;
+          e := s * 2 + w;
+          if !isundefined(old_tags[e]) then
+            match := old_tags[e] = t0[x].line;
+            -- the parked bit is in the row from the cycle after its park write
+            if PARK_OUT_OF_COMPARE & old_ent[e].phase = PARKED then
+              if !park_write[bank_of(s)].valid then
+                match := false;
+              elsif park_write[bank_of(s)].id != e then
+                match := false;
+              endif;
+            endif;
+            next_row[x][w] := match;
           endif;
         endfor;
         clear_request(next_t0[x]);
@@ -573,6 +731,8 @@ begin
   priority := new_priority;
   blocked := new_blocked;
   freed := new_freed;
+  park_write := new_park_write;
+  park_check := new_park_check;
 
   -- registered almost-full flag
   queued := 0;
@@ -580,7 +740,21 @@ begin
     if ent[x].phase = QUEUED then queued := queued + 1; endif;
   endfor;
   almost_full := queued >= ISSUE_DEPTH - ISSUE_ROOM;
-endrule;
+end;
+
+function offers_allowed(offer0: offer_t; offer1: offer_t): boolean;
+begin
+  return (offer0 = 0 | (!held[0].valid & sent < REQUESTS))
+    & (offer1 = 0 | (!held[1].valid & (sent + 1 < REQUESTS | (offer0 = 0 & sent < REQUESTS))));
+end;
+
+ruleset offer0: offer_t; offer1: offer_t; action0: bank0_choice_t; action1: bank1_choice_t do
+  rule "clock"
+    offers_allowed(offer0, offer1) & action_choice(0, action0) & action_choice(1, action1)
+  ==>
+  begin
+    clock(offer0, offer1, action0, action1);
+  endrule;
 endruleset;
 
 -- member performs a request as a read of the line followed by a write
@@ -595,7 +769,7 @@ ruleset e: entry_id do
     endif;
     memory[tags[e]] := 1 - ent[e].value;
     undefine ent[e].value;
-    b := bank_of(set_of_entry(e));
+    b := bank_of_entry(e);
     cq[b].slot[cq[b].count] := e;
     cq[b].count := cq[b].count + 1;
     if FREE_AT_PAYLOAD_READ then
@@ -633,6 +807,10 @@ begin
     cq[b].count := 0;
     undefine freed[b];
     freed[b].valid := false;
+    undefine park_write[b];
+    park_write[b].valid := false;
+    undefine park_check[b];
+    park_check[b].valid := false;
   endfor;
   almost_full := false;
   priority := 0;
@@ -643,14 +821,12 @@ begin
   endfor;
 endstartstate;
 
--- at most one issued and one waiting entry per line
+-- at most one issued and one waiting entry per line, parked lines being done at the member
 invariant "one owner per line"
   forall l: line_t do
     (forall x: entry_id do
       forall y: entry_id do
-        (x != y & ent[x].phase != FREE & ent[y].phase != FREE
-          & ent[x].phase != WAITING & ent[y].phase != WAITING)
-        -> tags[x] != l | tags[y] != l
+        (x != y & in_flight(x) & in_flight(y)) -> tags[x] != l | tags[y] != l
       endforall
     endforall)
     &
@@ -662,16 +838,24 @@ invariant "one owner per line"
     endforall)
   endforall;
 
--- a waiter always has its head, or a wakeup check is due
+-- a waiter always has its head in flight, or a wakeup check on it is due
 invariant "waiter is woken"
   forall x: entry_id do
     ent[x].phase = WAITING ->
-      ((ent[other_way(x)].phase != FREE & ent[other_way(x)].phase != WAITING
-         & tags[other_way(x)] = tags[x])
-       | (freed[bank_of(set_of_entry(x))].valid
-         & freed[bank_of(set_of_entry(x))].id = other_way(x)))
+      ((in_flight(other_way(x)) & tags[other_way(x)] = tags[x])
+       | check_due(freed[bank_of_entry(x)], other_way(x))
+       | check_due(park_write[bank_of_entry(x)], other_way(x))
+       | check_due(park_check[bank_of_entry(x)], other_way(x)))
   endforall;
 
+-- The tracker can always drain. Without room for port 0, its lines can still all park and
+-- the other port's lines drain, and a port holds requests only behind two parked ways of a set.
 liveness "tracker drains"
-  (forall x: entry_id do ent[x].phase = FREE endforall)
-  & (forall p: port_t do !t0[p].valid & !t1[p].valid & !held[p].valid endforall);
+  (forall x: entry_id do
+    ent[x].phase = FREE | (RESPONSE_ROOM = 2 & ent[x].phase = PARKED)
+  endforall)
+  & (forall p: port_t do
+    (!t0[p].valid & !t1[p].valid & !held[p].valid)
+    | (RESPONSE_ROOM = 2 & exists s: set_t do
+        ent[s * 2].phase = PARKED & ent[s * 2 + 1].phase = PARKED endexists)
+  endforall);

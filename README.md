@@ -161,6 +161,19 @@ cannot see two flops of one chain swapped, since length and polarity stay.
 The bench drives every input pin from its own process, because Verilator
 does not wake combinational logic after a write made inside a class
 function; before that the gate-level runs of the scan netlist failed.
+The decoder_load test finds a mixed decode only when a message reaches the
+pins in the cycle of the load, which its sweep of 354 commits at random
+fabric phases did in every seed tried, but a change of pipeline timing could
+make it miss. credit_shadows watches the credit crossing on a second copy of
+``brg_core_ctrl`` and ``brg_regs`` inside the bench, because the bench does
+not reach into the design, so that copy must follow their ports, and it
+takes a rise of the acknowledge as the shadow load. credit_stall's waiter
+case uses one line in one bank, its trickled-credit bound of 300 cycles was
+met with 33 cycles to spare over 31 seeds, and its check of one DRS per
+credit has not been seen to fail. The bench's link, member and AHB models
+act at edge 3 after a reset release, which *Foggia-BRG specification*
+(Resets) now forbids to senders, and pass only because the bench keeps each
+reset pin change 50 ps away from every clock edge.
 
 ## Layout of the repository
 
@@ -188,7 +201,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function
 checks (lock, design, bench, coverage, mutants), the flow through global
 placement with its stage and floorplan checks, `signoff run --early` on the
 placed database and the four-state check. Other targets: `make flow-place`
-(placement with repair), `make model` (Murphi models, outside CI, about eight
+(placement with repair), `make model` (Murphi models, outside CI, about eleven
 minutes), `make backend` (scan chains, clock tree, global and detailed
 routing, two rounds of the timing ECO on extracted parasitics, the
 threshold swap stage, the hand-off views and the project's layout checks), `make backend-eco` (the back end
