@@ -15,35 +15,31 @@ The picture is drawn by `scripts/layout_picture.py` from the DEF of run
 ## Status
 
 The RTL is frozen at the commit that declares it (see "RTL freeze" in the
-specification), with one change since: the tracker banks read their
-completion head's payload whenever the port is free, which took the worst
-setup path of run 023 out of the design. From run 024 the layout takes the
-outline derived at the freeze, a core of 222.8 um by 311.9 um (die 227.1 um
-by 316.2 um, 71,824 um2), 50% full at placement.
+specification), with two groups of changes since, both listed there. The
+tracker banks read the payload of the completion they offer whenever the
+port is free, which took the worst setup path of run 023 out of the design.
+Then three defects seen at the ports with legal input were mended: the
+tracker's decoder copy is registered from the core's next value, so every
+request is decoded with one whole setting; completions whose port's link
+withholds S2M credits park in their tracker entries instead of holding the
+other port's; and the CREDIT shadows read 0 during a core reset and never
+take a snapshot from before a fabric reset. The bench runs decoder_load and
+credit_stall,credit_shadows fail without these mends. They add 370 um2 of
+cells after synthesis (14,191 to 14,561 um2). From run 024 the layout takes
+the outline derived at the freeze, a core of 222.8 um by 311.9 um (die
+227.1 um by 316.2 um, 71,824 um2), 50% full at placement.
 
-The latest run is run 035 (commit 5dc65c0), a `make signoff` from an empty
-build folder: synthesis, the whole back end with both ECO rounds and the
-threshold swap stage, every own check, the hand-off views and the sign-off
-run. Setup is met at sign-off (+1.4 ps at SS) and slew and capacitance are
-within their limits, but hold misses by 3.4 ps at FF on scan paths and one
-register clock pin reads 87.0 ps of clock slew at TT against the clocks
-check's 60 ps. The sign-off run ended in SIGNOFF FAIL: 24 checks passed,
-clocks and goals stayed open on their pending rows (clock slew, the
-read-return figure), the hold miss stood under its pending row too, and
-slack and electrical failed on the pending rows for setup and slew, which
-nothing failed any more and which are now out of the list. The figures below come from run 035 (its
-back-end reports, its own checks and its sign-off run, recorded in
-`runs/signoff.csv`) unless a row names another run.
-
-Main has moved on since 5dc65c0 with a fix at each of run 035's two
-causes, not yet through a run from an empty build folder: the tree stage
-moves a register that the tree builder hung on a net of clock buffers to a
-leaf net, and the ECO repairs hold with a 10 ps margin. Trial run 036 took
-them through the back end from run 035's scan-chain database, without a
-sign-off run: the worst register clock slew fell to 37.3 ps at TT, one hold
-endpoint was left at -7.2 ps at FF, and two setup endpoints at -0.9 ps at
-SS on the flow's own extraction. Runs are recorded
-in `runs/`, and `signoff/pending` lists every miss with its figure.
+The mended RTL has no complete sign-off run yet. Run 037, a `make signoff`
+of commit 48f8a21 from an empty build folder, was started on it; its record
+in `runs/` says how far it got. The figures below come from run 035 (commit
+5dc65c0), the last complete `make signoff` from an empty build folder, on
+the RTL before the mends, unless a row names another run. Run 035 ended in
+SIGNOFF FAIL: 24 checks passed, clocks and goals stayed open on their
+pending rows (clock slew, the read-return figure), the hold miss at FF
+stood under its pending rows, and slack and electrical failed also on
+pending rows for setup and slew that nothing failed, which are now out of
+the list. Runs are recorded in `runs/`, and `signoff/pending` lists every
+miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -57,7 +53,7 @@ in `runs/`, and `signoff/pending` lists every miss with its figure.
 | Issue latency without contention | at most 7 cycles | 6 | run 035 sign-off goals (`+test=latency`) |
 | M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 035 sign-off goals |
 | DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 035 sign-off goals; counts from run 025 |
-| Bench, coverage, mutants | pass | bench 14 of 14, coverage 5 of 5, mutants 5 of 5 | run 035 sign-off checks |
+| Bench, coverage, mutants | pass | bench 16 of 16, coverage 5 of 5, mutants 5 of 5 (survivors listed under known weaknesses) | `.ci/run` on commit 48f8a21 in a fresh clone with an empty HOME |
 | Proofs, crossings, gate-level runs | pass | equiv and rtl 6 of 6 each, structure 7 of 7, crossings 8 of 8, gatesim 20 of 20 on the routed netlist | run 035 sign-off checks |
 | Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 898b6b7 |
 | Standard cells | about 50,000 planned | 121,452 placed, 140,379 after both ECO rounds | run 035 placement and layout check |
@@ -154,7 +150,10 @@ Known weaknesses of the tests: the bench's pair and waiter cases assume eight
 banks, its commit case allows 24 cycles for the request to cross (an estimate,
 not a figure of the specification), the mutant that inverts the reset order
 of a write buffer's arbiter survives, because the specification sets no rule for
-how members share a write buffer, and the scan simulation uses its own models
+how members share a write buffer, the mutant that lets an armed park move
+a tracker bank's offer turn survives, because it only changes which of two
+ready completions of different lines goes first, an order the
+specification leaves free, and the scan simulation uses its own models
 of the scan flop and clock gate, because the kit's models ran every chain at
 about half its length in Verilator's zero-delay clock tree. The shift test
 cannot see two flops of one chain swapped, since length and polarity stay.
