@@ -294,9 +294,10 @@ DR11's floorplan check runs in CI.
        outline leaves.
      - low
      - Parked entries are kept in lists linked through spare bits of their
-       payload rows, with two list heads per bank. The change adds about
-       370 um2 of cells after synthesis, stated in the specification.
-     - Synthesis report of the next run
+       payload rows, with two list heads per bank. With the other two
+       mends the change adds 315 um2 of cells after synthesis, as the
+       specification states.
+     - Synthesis and placement of run 037 (14,506 um2, 50% at placement)
 
 The first review also checked these points and found them sound: the 10-bit
 tracker ID and 28-bit tag at six to eight banks, the T1 bypass for the

@@ -306,7 +306,7 @@ its next entry, and is freed like any completion. A list is offered at most
 every second cycle, and the order between responses to different lines is
 free. A port's reads thus wait at the members only when its read- return
 buffer is full, and its writes never do. The lists, the parked bit and the
-turn logic take about 360 um2 of cells after synthesis at eight banks.
+turn logic take about 300 um2 of cells after synthesis at eight banks.
 
 For example, with port 0's DRS credits withheld and eight reads of port 0 in
 banks 0 to 3, port 0's response queue holds four responses. Seven cycles
@@ -802,7 +802,7 @@ registered from the core's next value (Tracker, ``+test=decoder_load``),
 completions park when their port has no response room (Completion and
 wakeup, ``+test=credit_stall``), and the credit shadows are cleared during
 a core reset (Errors and credit shadows, ``+test=credit_shadows``). Together
-they add 370 um2 of cells after synthesis (14,191 to 14,561 um2), about half
+they add 315 um2 of cells after synthesis (14,191 to 14,506 um2), about half
 a point of placement utilization on the frozen outline.
 
 Data flows west to east, so the core is laid out in five columns. A macro

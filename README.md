@@ -24,8 +24,8 @@ request is decoded with one whole setting; completions whose port's link
 withholds S2M credits park in their tracker entries instead of holding the
 other port's; and the CREDIT shadows read 0 during a core reset and never
 take a snapshot from before a fabric reset. The bench runs decoder_load and
-credit_stall,credit_shadows fail without these mends. They add 370 um2 of
-cells after synthesis (14,191 to 14,561 um2). From run 024 the layout takes
+credit_stall,credit_shadows fail without these mends. They add 315 um2 of
+cells after synthesis (14,191 to 14,506 um2). From run 024 the layout takes
 the outline derived at the freeze, a core of 222.8 um by 311.9 um (die
 227.1 um by 316.2 um, 71,824 um2), 50% full at placement.
 
