@@ -84,10 +84,13 @@ from = ["core_rst_n"]
 to = ["core_reset_sync.stages[*]_reg", "core_reset_fabric_sync.stages[*]_reg"]
 reason = "asserted asynchronously, released through a brg_reset_sync in each clock domain that uses it (the core, and the register slave's credit shadows)"
 
+# The tracker's registered copies of the way count and the targets load the same
+# next value as core_ctrl.decoder, and synthesis merges them into its registers,
+# so they are not named here.
 [[crossing]]
 scheme = "qualified"
 from = ["commit_decoder[*]_reg", "commit_limit[*]_reg", "commit_wrap_reg"]
-to = ["core_ctrl.decoder[*]_reg", "tracker.way_select[*]_reg", "tracker.way_bits[*]_reg", "tracker.targets[*]_reg", "tracker.low_mask[*]_reg", "ingress0.base[*]_reg", "ingress1.base[*]_reg", "ingress0.limit[*]_reg", "ingress1.limit[*]_reg", "ingress0.wrap_reg", "ingress1.wrap_reg"]
+to = ["core_ctrl.decoder[*]_reg", "tracker.way_select[*]_reg", "tracker.low_mask[*]_reg", "ingress0.base[*]_reg", "ingress1.base[*]_reg", "ingress0.limit[*]_reg", "ingress1.limit[*]_reg", "ingress0.wrap_reg", "ingress1.wrap_reg"]
 reason = "the slave's holding register is written only while commit request and acknowledge are both low, and the core and the tracker load it only after the synchronized commit request has risen"
 
 [[crossing]]
