@@ -3,6 +3,7 @@
 
 BACKEND_DIR ?= build/backend
 ECO2_DIR = $(BACKEND_DIR)/eco2
+ECO3_DIR = $(BACKEND_DIR)/eco3
 BACKEND_THREADS ?= 8
 SHIFT_SDC ?= constraints/foggia_brg_shift.sdc
 PYTHON_EXE ?= python3
@@ -139,11 +140,45 @@ $(BACKEND_DIR)/eco_swap.hash: FORCE $(BACKEND_DIR)/eco.odb $(ECO2_DIR)/eco.odb
 $(BACKEND_DIR)/eco_swap.odb: $(BACKEND_DIR)/eco_swap.hash
 	$(call backend_stage,eco_swap,,ECO_ROUNDS="$(BACKEND_DIR) $(ECO2_DIR)")
 
-# hand-off views: layout, netlist and abstract, then parasitics one corner a run
-FINISH_SETTINGS = FINISH_DB=$(BACKEND_DIR)/eco_swap.odb
+# Cells that make detours on the failing setup paths, moved on the swapped
+# database in a folder of its own (flow/eco_relocate.tcl), then the ECO route
+# and fill stages and the swaps again there. On run 037 every setup miss at SS
+# ran through one such cell.
+ECO3_SETTINGS = STAGE_DIR=$(ECO3_DIR)
 
-$(BACKEND_DIR)/finish.hash: FORCE $(BACKEND_DIR)/eco_swap.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/eco_swap.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+$(ECO3_DIR)/route.odb: $(BACKEND_DIR)/eco_swap.odb
+	mkdir -p $(ECO3_DIR)
+	cp $< $@
+
+$(ECO3_DIR)/eco_placed.hash: FORCE $(ECO3_DIR)/route.odb
+	@$(STAMP) $@ $(ECO3_DIR)/route.odb flow/eco_relocate.tcl flow/routing_layers.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+
+$(ECO3_DIR)/eco_placed.odb: $(ECO3_DIR)/eco_placed.hash
+	$(call backend_stage,eco_relocate,,$(ECO3_SETTINGS))
+
+$(ECO3_DIR)/eco_routed.hash: FORCE $(ECO3_DIR)/eco_placed.odb
+	@$(STAMP) $@ $(ECO3_DIR)/eco_placed.odb flow/eco_route.tcl flow/routing_layers.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+
+$(ECO3_DIR)/eco_routed.odb: $(ECO3_DIR)/eco_routed.hash
+	$(call backend_stage,eco_route,_3,$(ECO3_SETTINGS))
+
+$(ECO3_DIR)/eco.hash: FORCE $(ECO3_DIR)/eco_routed.odb
+	@$(STAMP) $@ $(ECO3_DIR)/eco_routed.odb $(ECO3_DIR)/eco/eco.spef flow/eco_fill.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+
+$(ECO3_DIR)/eco.odb: $(ECO3_DIR)/eco.hash
+	$(call backend_stage,eco_fill,_3,$(ECO3_SETTINGS))
+
+$(ECO3_DIR)/eco_swap.hash: FORCE $(ECO3_DIR)/eco.odb
+	@$(STAMP) $@ $(ECO3_DIR)/eco.odb $(ECO3_DIR)/eco/eco.spef flow/eco_swap.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+
+$(ECO3_DIR)/eco_swap.odb: $(ECO3_DIR)/eco_swap.hash
+	$(call backend_stage,eco_swap,_3,$(ECO3_SETTINGS) ECO_ROUNDS="$(ECO3_DIR)")
+
+# hand-off views: layout, netlist and abstract, then parasitics one corner a run
+FINISH_SETTINGS = FINISH_DB=$(ECO3_DIR)/eco_swap.odb
+
+$(BACKEND_DIR)/finish.hash: FORCE $(ECO3_DIR)/eco_swap.odb
+	@$(STAMP) $@ $(ECO3_DIR)/eco_swap.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/finish.hash
 	$(call backend_stage,finish,,FINISH_VIEW=layout $(FINISH_SETTINGS))
