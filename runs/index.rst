@@ -390,3 +390,13 @@ its record.
      - 0
      - \-
      - Registers off tree nets and a 10 ps hold margin (trial)
+   * - 037
+     - 48f8a21
+     - ``make signoff`` from an empty build folder on the mended RTL: back end, own checks and the sign-off run up to drc (ended with the session)
+     - -120.8
+     - -0.70
+     - +1.5
+     - 0
+     - 0
+     - 14,506
+     - Mended RTL through the back end (runs 037 and 038)
