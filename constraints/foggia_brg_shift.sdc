@@ -59,14 +59,12 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max $port_budget $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
-# core_rst_n reaches registers of both clocks: the core's, and through
-# core_reset_fabric_sync and its test-mode bypass the register slave's credit
-# shadows. The tester drives it with every other input, so it has the port
-# budget against each clock, and neither of its two references is a crossing
-# between the trees. Without this its paths into fabric_clk registers, counted
-# from core_clk, took the crossing bound with the 5 ns budget inside it
-# (setup -4.87 ns and recovery -4.51 ns at SS on run 037's layout).
-set_input_delay {*}$fabric_outside -max $port_budget -add_delay [get_ports core_rst_n]
-set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports core_rst_n]
-set_false_path -from [get_clocks core_clk] -through [get_ports core_rst_n] -to [get_clocks fabric_clk]
-set_false_path -from [get_clocks fabric_clk] -through [get_ports core_rst_n] -to [get_clocks core_clk]
+# The shift mode holds core_rst_n high, like scan_en and test_mode: the tester
+# applies and releases the core reset outside the shift. core_rst_n now reaches
+# registers of both clocks, the core's and, through core_reset_fabric_sync and
+# its test-mode bypass, the register slave's credit shadows. Timed like data
+# against core_clk, its paths into fabric_clk registers took the crossing
+# bound with the 5 ns port budget inside (setup -4.87 ns and recovery -4.51 ns
+# at SS on run 037's layout), and a crossing bound may not exceed one core
+# period. Its recovery and removal are timed in the functional mode only.
+set_case_analysis 1 [get_ports core_rst_n]
