@@ -66,5 +66,6 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 # against core_clk, its paths into fabric_clk registers took the crossing
 # bound with the 5 ns port budget inside (setup -4.87 ns and recovery -4.51 ns
 # at SS on run 037's layout), and a crossing bound may not exceed one core
-# period. Its recovery and removal are timed in the functional mode only.
+# period. Its paths are then timed only in the functional mode, under the
+# one-period bound there, and its removal is timed in no mode.
 set_case_analysis 1 [get_ports core_rst_n]
