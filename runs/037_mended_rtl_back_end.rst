@@ -119,3 +119,44 @@ failed: the waiver of the commit decoder crossing named
 same next value as ``core_ctrl.decoder`` and which synthesis merged into its
 registers, so they matched no crossing. Commit 29a74a3 takes them out of the
 waiver.
+
+Run 038's sign-off run took 3 h 31 min (the exceptions check alone 3 h
+21 min of it, one thread an audit). Verdict: SIGNOFF FAIL, 25 checks
+passed, slack and clocks failed, goals open. Crossings passed with the
+mended waiver.
+
+.. code-block:: text
+
+   FAIL  slack        36 of 47 items passed, 4462 s
+           fail setup/func/SS: -0.1208 ns, tracker.bank_slice[7].tracker_bank.tag_array.sram/rdata_out[41]
+                to tracker.member_queue[0].queue.almost_full_reg/D; 9 of 47623 endpoints miss, by 0.6982 ns in all
+           fail hold/func/SS: -8.4e-05 ns, scan_in[12] to mem3_req_data[244]_reg/SI; 1 of 47621 endpoints
+           fail recovery/shift/SS: -4.5085 ns, core_rst_n to core_reset_fabric_sync.stages[1]_reg/RESETN; 2 of 6 endpoints
+           fail setup/shift/SS: -4.8701 ns, core_rst_n to regs.credit_shadow[16]_reg/D; 52 of 47621 endpoints
+           fail hold/shift/SS: the same as hold/func/SS
+           (recovery and setup in the shift mode fail the same way at TT and FF)
+           fail pending/hold/func/FF, pending/hold/shift/FF: nothing fails under the pending row
+   FAIL  clocks       16 of 17 items passed, 12042 s
+           fail pending/slew/*: nothing fails under the pending row
+   OPEN  goals        3 of 4 items passed
+           fail bench_read_lines_per_kcycle: 735 (at least 998) [open]
+   SIGNOFF FAIL foggia_brg (not signed off): 25 passed; failed: slack, clocks; open: goals
+
+Setup at SS missed on the member queue paths read above; it was met at TT
+(+69.9 ps) and FF. Hold was met at FF (+2.1 ps) and TT and missed at SS by
+0.084 ps on one scan input port path. The shift mode's misses are a
+constraint fault: the mends made core_rst_n reach fabric_clk registers
+(``core_reset_fabric_sync`` and, through its test-mode bypass, the credit
+shadows), and the shift SDC, which times core_rst_n like data against
+core_clk with half the shift period outside the block, then put those paths
+under the 1,111 ps crossing bound with the 5 ns budget inside it. Main
+holds core_rst_n high in the shift mode (commit 2c85972). The pending rows
+for hold at FF and for clock slew failed because nothing failed under them:
+the worst register clock slew is 32.1 ps at TT, and the port registers stand
+within 38.4 ps of the mean clock arrival at SS (limit 55.6 ps). Slew and
+capacitance were met (291.1 ps at SS, 17.3 fF). Power is 196.7 mW at TT,
+the static drop 1.77% on VDD (12.4 mV) and 1.81% on VSS (12.7 mV). Removal
+in the shift mode was met by 53.5 ps at FF at core_reset_sync. The hand-off
+views passed every check (Liberty within +1.8 ps setup and -1.6 ps hold of
+the flat block). The make target failed on the tree stage's clock check
+and the sign-off run.

@@ -400,3 +400,13 @@ its record.
      - 0
      - 14,506
      - Mended RTL through the back end (runs 037 and 038)
+   * - 038
+     - 29a74a3
+     - own checks, views and the whole sign-off run on run 037's layout (its stages kept by their input hashes)
+     - -120.8
+     - -0.70
+     - +2.1
+     - 0
+     - 0
+     - 14,506
+     - Mended RTL through the back end (runs 037 and 038)
