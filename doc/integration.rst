@@ -122,8 +122,8 @@ The check times the flat block from the netlist and parasitics views, and
 the model in a top level of its own, from the same functional constraints.
 Both sides count the port budgets from the clock edge at the port, since
 the model has no register to refer to, and both leave out the derates. The
-worst setup and hold slack of every port is then compared. On run 035 the
-models matched the flat block on 3,859 ports within 1.7 ps at SS and
+worst setup and hold slack of every port is then compared. On run 038 the
+models matched the flat block on 3,859 ports within 1.8 ps at SS and
 1.6 ps at FF. The resets and the 40 inputs that drive nothing are not
 compared.
 
@@ -158,10 +158,12 @@ Clocks
 core_clk (1.111 ns) and fabric_clk (2.5 ns) are asynchronous to each
 other, and the block has its own tree for each. Both clocks must run during
 a reset, because the registers use the synchronized reset synchronously.
-The insertion delays below are those of the final layout of run 035, with
+The insertion delays below are those of the final layout of run 039, with
 its extracted parasitics, from the clock port to the clock pins, rising
 edge. The range covers every clock pin, macros included; the mean is taken
 over the registers, and it is the arrival from which the port budgets count.
+The means are those that sign-off measured on run 037's layout (run 038),
+which has the same clock tree; run 039 routed every net again after it.
 
 .. list-table::
    :header-rows: 1
@@ -172,17 +174,17 @@ over the registers, and it is the arrival from which the port budgets count.
      - SS (ps)
      - Mean at the registers, FF and SS (ps)
    * - core_clk
-     - 222 to 372
-     - 338 to 570
-     - 328 and 516 (21,226 registers)
+     - 254 to 396
+     - 387 to 631
+     - 340 and 536
    * - fabric_clk
-     - 66 to 87
-     - 109 to 141
-     - 83 and 135 (247 registers)
+     - 68 to 93
+     - 115 to 150
+     - 77 and 127
 
-The macros are clocked from an earlier branch of core_clk, 36 to 66 ps
-ahead of the earliest register that feeds each of them at FF (82 to 118 ps
-at SS). That offset is inside the block, and the chip does not see it.
+The macros are clocked from an earlier branch of core_clk, 36.5 to 49.8 ps
+ahead of the earliest register that feeds each of them at FF (83.8 to
+123.2 ps at SS, run 039). That offset is inside the block, and the chip does not see it.
 
 Port timing
 -----------
@@ -224,7 +226,10 @@ high. Chain 0 holds the fabric_clk registers and the other chains the
 core_clk registers. Each scan flop passes its inverted output (QN) to the
 next scan input, so the data inverts once per flop, and the pattern
 generator must take each chain's length and polarity from the netlist.
-``test_mode`` passes the reset pins straight to the registers.
+``test_mode`` passes the reset pins straight to the registers. The shift
+constraints hold ``core_rst_n`` high, so the tester applies and releases
+the core reset outside the shift; ``fabric_rst_n`` is timed like data in
+the shift mode, with half the shift period outside the block.
 
 Power
 -----
@@ -235,12 +240,12 @@ derived outline. Each bump needs a
 pad of at least 16 um square joined to every M7 strap of its rail beneath
 it. The bump centres are those of ``signoff/foggia_brg.power.toml``, where
 each pad shows as its feed points along the straps. On the bench's workload
-the block draws 196.1 mW at TT (run 035). The SRAM macros take 144.8 mW of
+the block draws 196.7 mW at TT (run 038). The SRAM macros took 144.8 mW of
 it, their Liberty power plus the specification's full-load figures of 3, 2
 and 3 mW per tag, payload and buffer macro.
 
 The static drop inside the block is 1.77% on VDD and 1.81% on VSS with those
-pads on the derived outline (runs 030, 032 and 035; 2.3% and 1.8% on the earlier outline,
+pads on the derived outline (runs 030, 032, 035 and 038; 2.3% and 1.8% on the earlier outline,
 run 020). The chip's share of the drop budget is what is left of the
 3% after these figures, since the drops of the levels add.
 
@@ -249,8 +254,10 @@ Not signed off
 
 The block is not yet signed off. The open items, each with its figure, are
 listed in ``signoff/pending`` and summarized in the README. The latest
-layout (run 035, from an empty build folder) is routed on the derived
-outline through both timing ECO rounds and the threshold swap stage. It
-meets setup, slew and capacitance at sign-off, and misses hold by up to
-3.4 ps at FF on scan paths inside the block and clock slew by 27 ps at TT
-on one register.
+layout (run 039) is run 037's, from an empty build folder on the mended
+RTL, after both timing ECO rounds, the threshold swaps and the relocation
+stage with its route. On the flow's extraction it misses setup at SS by
+8.2 ps on one write data input of read_buffer0 and meets hold at FF by
+3.2 ps; the README gives its sign-off state. Its shift-mode constraints
+time core_rst_n like data, which main no longer does: in the shift mode
+main holds core_rst_n high.

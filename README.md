@@ -116,8 +116,16 @@ under 35.5 ps to SLVT. The swap stage takes the better round by setup WNS
 and swaps cells between LVT and SLVT, which share a footprint, so no net
 is routed again: the clock driver of a register over 55 ps of clock slew
 at SS, cells on failing setup paths to SLVT and cells on failing hold paths
-to LVT. The earlier ECO, which timed on an incremental global route,
-stopped on run 024's database (EST-0005).
+to LVT. A relocation stage follows on the swapped database
+(`flow/eco_relocate.tcl`, in `build/backend/eco3`): on each path that
+misses setup at SS by more than 25 ps on placement estimates, it moves a
+cell whose way from its critical driver to its loads is at least 50 um
+longer than the straight way, when its other inputs have 250 ps of slack,
+feeds those inputs through a buffer left at the cell's old place, searches
+again, and then runs the route, fill and swap stages once more. On run 037's
+layout every setup miss ran through one such AO21 of bank 7, and the next
+ones through bank 6's. The earlier ECO, which timed on an incremental global
+route, stopped on run 024's database (EST-0005).
 
 The macro branch wires carry BUFx12 repeaters at most 50 um apart, and the
 clock tree stage moves port registers' clock drivers only onto tree nets
