@@ -7,10 +7,10 @@ banked tracker, and issues them to four DDR5 channel controllers. It is one
 flat block on ASAP7 with M8 and M9 removed, at 900 MHz, with 24 SRAM macros.
 The design is not signed off.
 
-![Routed layout of run 035 after both ECO rounds, without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
+![Routed layout of run 039 after both ECO rounds, the swaps and the relocation stage, without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the DEF of run
-035's final database.
+039's final database.
 
 ## Status
 
@@ -29,47 +29,58 @@ cells after synthesis (14,191 to 14,506 um2). From run 024 the layout takes
 the outline derived at the freeze, a core of 222.8 um by 311.9 um (die
 227.1 um by 316.2 um, 71,824 um2), 50% full at placement.
 
-The mended RTL has no complete sign-off run yet. Run 037, a `make signoff`
-of commit 48f8a21 from an empty build folder, was started on it; its record
-in `runs/` says how far it got. The figures below come from run 035 (commit
-5dc65c0), the last complete `make signoff` from an empty build folder, on
-the RTL before the mends, unless a row names another run. Run 035 ended in
-SIGNOFF FAIL: 24 checks passed, clocks and goals stayed open on their
-pending rows (clock slew, the read-return figure), the hold miss at FF
-stood under its pending rows, and slack and electrical failed also on
-pending rows for setup and slew that nothing failed, which are now out of
-the list. Runs are recorded in `runs/`, and `signoff/pending` lists every
-miss with its figure.
+The mended RTL was laid out by run 037, a `make signoff` of commit 48f8a21
+from an empty build folder, which the session's end stopped inside its
+sign-off run. Run 038 (commit 29a74a3) ran the own checks, the views and
+the whole sign-off run on that layout, whose stages it kept by their input
+hashes: SIGNOFF FAIL, setup at SS missed by 120.8 ps on eight member queue
+endpoints, all through one AO21 that the placer had left 105 um off its
+path. Run 039 (commit 552937f) took run 037's stages by their hashes, moved
+that cell and the same one of bank 6 in the new relocation stage, routed
+again and ran the sign-off run. Its back end and most of its sign-off
+checks had ended when these figures were written; the rows name the run
+each comes from. Run 039's slack check failed on setup at SS by 8.2 ps on
+one endpoint, on the shift mode's core_rst_n paths and on the two hold
+pending rows, under which nothing failed. Its shift SDC times core_rst_n
+like data against core_clk, and since the mends core_rst_n also reaches
+fabric_clk registers (the credit shadows' reset synchronizer), whose paths
+took the crossing bound with the 5 ns port budget inside it. Main's shift
+SDC holds core_rst_n high (2c85972), which passes sign-off's early checks
+of exceptions, constraints and SDC limits; because the clock tree stage
+reads that SDC, main's `make signoff` builds again from the clock tree, and
+no layout has been built with it. Runs are recorded in `runs/`, and
+`signoff/pending` lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | met, +1.4 ps, worst into read_buffer0.beat0_ram.ram/wd_in[201] | run 035 sign-off slack check |
-| Hold, both modes | met at sign-off | -3.4 ps at FF in the func and shift modes on 10 of 46,698 endpoints, scan inputs in member queue 0 fed straight from another entry under another clock gate (listed as misses at FF only); met at TT (+3.1 ps) and SS | run 035 sign-off slack check |
-| Removal in the shift mode | met | met, +36.4 ps at FF | run 035 sign-off slack check |
-| Slew and capacitance | Liberty and SDC limits | met: slew at most 290.5 ps at SS against 320 ps, capacitance at most 15.9 fF against 23.0 fF | run 035 sign-off electrical check |
-| Clock slew | sign-off's limit, 60 ps at TT | 87.0 ps at TT (89.1 ps at SS) at ingress1.buffer_write_data[177]_reg/CLK, the one register on a net of 14 leaf buffers, which the global router laid in the signal layers; macro clock pins at most 71.3 ps at TT | run 035 sign-off clocks check; `scripts/check_clock_tree.tcl` on the final layout |
-| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 35.8 to 65.6 ps on the final layout (81.5 to 117.6 ps at SS) | run 035 `scripts/check_clock_tree.tcl`, extracted |
-| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | 50.8 ps at SS on the final layout, worst ingress1.buffer_write_data[158]_reg under the slow trunk net (24.3 ps on the tree stage's estimates) | run 035 sign-off clocks check; run 035 clock tree stage |
-| Issue latency without contention | at most 7 cycles | 6 | run 035 sign-off goals (`+test=latency`) |
-| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 035 sign-off goals |
-| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 035 sign-off goals; counts from run 025 |
-| Bench, coverage, mutants | pass | bench 16 of 16, coverage 5 of 5, mutants 5 of 5 (survivors listed under known weaknesses) | `.ci/run` on commit 48f8a21 in a fresh clone with an empty HOME |
-| Proofs, crossings, gate-level runs | pass | equiv and rtl 6 of 6 each, structure 7 of 7, crossings 8 of 8, gatesim 20 of 20 on the routed netlist | run 035 sign-off checks |
-| Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 898b6b7 |
-| Standard cells | about 50,000 planned | 121,452 placed, 140,379 after both ECO rounds | run 035 placement and layout check |
-| Utilization | 50% at placement | 50% placed, 53.5% after both ECO rounds (fill left out) | run 035 placement and layout check |
-| SLVT share | at most 32% | 2.3% of 140,379 cells | run 035 layout check |
-| Die area | at most 71,900 um2 | 71,824 um2 | run 035 sign-off goals |
-| Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 035 layout check |
-| No geometry above M7 | none | none in 1,716,323 shapes | run 035 GDS layer check |
-| Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations after the first route and each ECO round | run 035 stage logs |
-| DRC | no class beyond a stock block's | pass | run 035 sign-off drc check |
-| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 035 sign-off lvs check |
-| Placement, grid, parasitics, corners | pass | pass | run 035 sign-off checks |
-| Macros | pass | pass | run 035 sign-off macros check |
-| Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.7 ps setup and -1.6 ps hold of the flat block at SS and FF (tolerance 5 ps) | run 035 `make views` |
-| Power | figure for the IR check | 196.1 mW at TT on the bench's workload | run 035 sign-off power check |
-| Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 035 sign-off ir check |
+| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -8.2 ps on 1 of 47,623 endpoints, read_buffer0.beat0_ram.ram/wd_in[201] from member0.response_read_pointer_reg (run 038 on the layout before the relocation: -120.8 ps on 9) | run 039 sign-off slack check |
+| Hold, both modes | met at sign-off | met: +1.5 ps at SS, +2.2 ps at TT, +2.7 ps at FF, worst scan_in[12] to mem3_req_data[244]_reg/SI (run 038: -0.084 ps at SS there) | run 039 sign-off slack check |
+| Shift mode, core_rst_n | met at sign-off | setup -4.87 ns and recovery -4.51 ns at SS on core_rst_n's fabric_clk paths under the shift SDC of 552937f, a constraint fault; main holds core_rst_n high in the shift mode, not yet run on a layout | run 039 sign-off slack check |
+| Removal in the shift mode | met | core_rst_n +54.4 ps at FF (timed in no mode under main's shift SDC) | run 039 sign-off slack check |
+| Slew and capacitance | Liberty and SDC limits | met: slew at most 281.2 ps at SS against 320 ps, capacitance at most 17.3 fF against 23.0 fF | run 039 sign-off electrical check |
+| Clock slew | sign-off's limit, 60 ps at TT | met: 32.1 ps at TT (run 035: 87.0 ps); 36.4 ps at TT in the own check on run 039's layout; macro clock pins at most 71.3 ps at TT | run 038 sign-off clocks check; run 039 `scripts/check_clock_tree.tcl` |
+| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 36.5 to 49.8 ps on the final layout (83.8 to 123.2 ps at SS); on the tree stage's database bank 5's arrays stood 31.4 and 34.0 ps ahead, and that check failed | run 039 `scripts/check_clock_tree.tcl`, extracted, and on the tree stage |
+| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | 38.4 ps at SS, worst ingress0.req_boundary[62]_reg | run 038 sign-off clocks check |
+| Issue latency without contention | at most 7 cycles | 6 | run 038 sign-off goals (`+test=latency`) |
+| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 038 sign-off goals |
+| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 038 sign-off goals; counts from run 025 |
+| Bench, coverage, mutants | pass | bench 16 of 16, coverage 5 of 5, mutants 5 of 5 (survivors listed under known weaknesses) | run 039 sign-off; `.ci/run` on commit 95125fd in a fresh clone with an empty HOME |
+| Proofs, crossings, gate-level runs | pass | equiv 6 of 6, rtl 6 of 6, structure 7 of 7, crossings 8 of 8, gatesim 24 of 24 on the routed netlist | run 039 sign-off checks |
+| Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at ca6302d |
+| Standard cells | about 50,000 planned | 114,100 after synthesis, 145,282 on the final layout | run 037 synthesis; run 039 layout check |
+| Utilization | 50% at placement | 50% placed, 54.4% on the final layout (fill left out) | run 037 placement; run 039 layout check |
+| SLVT share | at most 32% | 2.6% of 145,282 cells | run 039 layout check |
+| Die area | at most 71,900 um2 | 71,824 um2 | run 039 sign-off size check |
+| Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 039 layout check |
+| No geometry above M7 | none | none in 1,755,759 shapes | run 039 GDS layer check |
+| Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations after the first route, each ECO round and the relocation stage's route | runs 037 and 039 stage logs |
+| DRC | no class beyond a stock block's | pass | run 039 sign-off drc check |
+| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 039 sign-off lvs check |
+| Placement, grid, parasitics, corners | pass | pass | run 039 sign-off checks |
+| Macros, routing | pass | pass | run 038 sign-off checks |
+| Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.7 ps setup and -1.5 ps hold of the flat block at SS and +1.6 and -1.6 ps at FF (tolerance 5 ps) | run 039 `make views` |
+| Power | figure for the IR check | 196.7 mW at TT on the bench's workload | run 038 sign-off power check |
+| Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 038 sign-off ir check |
 
 Open items are listed in `signoff/pending`. The read workload (port 0 reads
 device lines 0, 2, 4 and so on and port 1 lines 1, 3, 5, in order, at four
@@ -82,17 +93,17 @@ and 32% of those slots unused (counted with `make read-counts`, run 025). Four
 structures were tried; the best within the area that the outline leaves
 reached 798 lines per 1,000 cycles, and none entered the design.
 
-Run 035 met setup and the slew and capacitance limits at sign-off, where
-run 032 missed them. What it left has these causes, each read from its
-final layout (its record has the figures). The clock slew miss is a
-register that the tree builder hung on a trunk net beside 14 leaf buffers:
-the global router gives the clock layers only to clock nets that clock no
-register, so that net was laid in the signal layers, and its leaf buffers'
-inputs read 20 to 86 ps at TT too. The hold misses are scan paths in member
-queue 0 between entries under different clock gates. They had 6.3 to 8.1 ps
-at the start of the second ECO round, above its 5 ps margin, and lost up to
-9.7 ps when its route laid the clock nets again. Main moves such registers
-to a leaf net in the tree stage and repairs hold with a 10 ps margin.
+Run 035, the last complete run on the RTL before the mends, met setup, slew
+and capacitance at sign-off and missed hold by 3.4 ps at FF and clock slew
+(87.0 ps at TT) on one register that the tree builder had hung on a trunk
+net. The tree stage now moves such registers to a leaf net, and the ECO
+repairs hold with a 10 ps margin: on the mended RTL's layout clock slew is
+32.1 ps at TT and hold is met in every corner (runs 038 and 039). What run
+039 leaves in setup is one write data input of read_buffer0 at -8.2 ps at
+SS: member 0's response read pointer selects the data through a mux whose
+AO21 drives 21.8 fF over a long wire, then an AOI22 that the relocation
+stage left in place because its other inputs had only 58 ps, and seven wire
+repeaters to the macro (record 039).
 
 The timing ECO runs twice, each round on the routed and filled database of
 the one before, and a threshold swap stage follows. A round times on the
@@ -177,7 +188,12 @@ not reach into the design, so that copy must follow their ports, and it
 takes a rise of the acknowledge as the shadow load. credit_stall's waiter
 case uses one line in one bank, its trickled-credit bound of 300 cycles was
 met with 33 cycles to spare over 31 seeds, and its check of one DRS per
-credit has not been seen to fail. The bench's link, member and AHB models
+credit has not been seen to fail. Main's shift SDC holds core_rst_n high, so
+core_rst_n's removal is now timed in no mode (the functional SDC bounds the
+reset ports' recovery by a core period and leaves their hold out; run 039's
+shift mode read +54.4 ps of removal at FF under the earlier SDC). The
+relocation stage chooses its moves on placement estimates, and only the
+route after it shows what they gained. The bench's link, member and AHB models
 act at edge 3 after a reset release, which *Foggia-BRG specification*
 (Resets) now forbids to senders, and pass only because the bench keeps each
 reset pin change 50 ps away from every clock edge.
