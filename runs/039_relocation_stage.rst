@@ -64,3 +64,37 @@ The clock tree check on the final layout passed: macros 36.5 to 49.8 ps
 ahead at FF (83.8 to 123.2 ps at SS), worst register clock slew 36.4 ps at
 TT. The tree stage's check, on the same clock tree database as run 037,
 failed again on bank 5's arrays (31.4 and 34.0 ps at FF).
+The layout check read 54.4% utilization, 145,282 cells, SLVT 2.6% and grid
+shares of 26.3% on M6 and 26.6% on M7; the GDS layer check passed
+(1,755,759 shapes, none above M7), as did the scan shift simulation of all
+16 chains, the four-state check and every hand-off view check (Liberty
+within +1.7 ps setup and -1.5 ps hold of the flat block at SS, +1.6 and
+-1.6 ps at FF).
+
+Sign-off
+--------
+
+The sign-off run started at 18:40. When this record was written it had
+passed lock, size, structure, bench, design, coverage, placement, equiv,
+gatesim (24 of 24), mutants (survivors 8 and 29), grid, drc, rtl, lvs,
+crossings, power, parasitics, electrical and corners, and failed slack:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 47 items passed, 3415 s
+           fail setup/func/SS: -0.008197 ns (at least 0), member0.response_read_pointer_reg/QN to
+                read_buffer0.beat0_ram.ram/wd_in[201]; 1 of 47623 endpoints miss, by 0.008197 ns in all
+           fail recovery/shift/SS: -4.5098 ns, core_rst_n to core_reset_fabric_sync.stages[1]_reg/RESETN
+           fail setup/shift/SS: -4.8732 ns, core_rst_n to regs.credit_shadow[16]_reg/D; 52 of 47621 endpoints
+           (recovery and setup in the shift mode fail the same way at TT and FF)
+           fail pending/hold/func/FF, pending/hold/shift/FF: nothing fails under the pending row
+
+Hold is met in every corner and mode: +1.5 ps at SS, +2.2 ps at TT and
++2.7 ps at FF in the functional mode, worst ``scan_in[12]`` to
+``mem3_req_data[244]_reg/SI``, which run 038 missed by 0.084 ps at SS.
+Removal in the shift mode is met by 54.4 ps at FF (core_rst_n at
+``core_reset_sync``). Slew is at most 281.2 ps at SS against 320 ps and
+capacitance 17.3 fF against 23.0 fF. The shift mode's misses are the
+constraint fault read in run 038; main's shift SDC holds core_rst_n high
+(2c85972), and the clock tree stage reads that SDC, so no layout has been
+built with it.

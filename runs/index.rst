@@ -410,3 +410,13 @@ its record.
      - 0
      - 14,506
      - Mended RTL through the back end (runs 037 and 038)
+   * - 039
+     - 552937f
+     - relocation stage, its route, fill and swaps on run 037's swapped database, then the own checks, views and the sign-off run
+     - -8.2
+     - -0.008
+     - +1.5
+     - 0
+     - 0
+     - 14,506
+     - Relocation of detour cells on the mended RTL's layout (run 039)
