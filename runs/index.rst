@@ -415,7 +415,7 @@ its record.
      - relocation stage, its route, fill and swaps on run 037's swapped database, then the own checks, views and the sign-off run
      - -8.2
      - -0.008
-     - +1.5
+     - +2.7
      - 0
      - 0
      - 14,506
