@@ -64,9 +64,9 @@ no layout has been built with it. Runs are recorded in `runs/`, and
 | Issue latency without contention | at most 7 cycles | 6 | run 038 sign-off goals (`+test=latency`) |
 | M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 038 sign-off goals |
 | DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 038 sign-off goals; counts from run 025 |
-| Bench, coverage, mutants | pass | bench 16 of 16, coverage 5 of 5, mutants 5 of 5 (survivors listed under known weaknesses) | run 039 sign-off; `.ci/run` on commit 95125fd in a fresh clone with an empty HOME |
+| Bench, coverage, mutants | pass | bench 16 of 16, coverage 5 of 5, mutants 5 of 5 (survivors listed under known weaknesses) | run 039 sign-off; `.ci/run` on commit fd58187 in a fresh clone with an empty HOME |
 | Proofs, crossings, gate-level runs | pass | equiv 6 of 6, rtl 6 of 6, structure 7 of 7, crossings 8 of 8, gatesim 24 of 24 on the routed netlist | run 039 sign-off checks |
-| Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at ca6302d |
+| Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 95125fd |
 | Standard cells | about 50,000 planned | 114,100 after synthesis, 145,282 on the final layout | run 037 synthesis; run 039 layout check |
 | Utilization | 50% at placement | 50% placed, 54.4% on the final layout (fill left out) | run 037 placement; run 039 layout check |
 | SLVT share | at most 32% | 2.6% of 145,282 cells | run 039 layout check |
