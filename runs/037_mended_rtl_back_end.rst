@@ -7,7 +7,7 @@ build folder, started at 08:42. It is the first layout of the RTL with the
 three mends (the tracker's decoder copy from the core's next value, parking
 of completions whose port withholds S2M credits, and the CREDIT shadows
 across the resets). The back end, the own checks and most of the sign-off
-run finished; the run ended with the session at about 14:06, in the
+run finished; the run was stopped at about 14:06, in the
 sign-off run after its drc check and in the hand-off views.
 
 Run 038: ``make signoff FLOW_THREADS=14 BACKEND_THREADS=14 SIGNOFF_JOBS=12
@@ -113,7 +113,7 @@ Sign-off
 
 Run 037's sign-off run had passed lock, size, structure, bench (16 of 16),
 design, coverage, equiv, gatesim, mutants (survivors 8 and 29, listed in the
-README), grid, lvs, placement and drc when the session ended. Crossings
+README), grid, lvs, placement and drc when it was stopped. Crossings
 failed: the waiver of the commit decoder crossing named
 ``tracker.way_bits[*]_reg`` and ``tracker.targets[*]_reg``, which load the
 same next value as ``core_ctrl.decoder`` and which synthesis merged into its

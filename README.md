@@ -30,7 +30,7 @@ the outline derived at the freeze, a core of 222.8 um by 311.9 um (die
 227.1 um by 316.2 um, 71,824 um2), 50% full at placement.
 
 The mended RTL was laid out by run 037, a `make signoff` of commit 48f8a21
-from an empty build folder, which the session's end stopped inside its
+from an empty build folder, which was stopped inside its
 sign-off run. Run 038 (commit 29a74a3) ran the own checks, the views and
 the whole sign-off run on that layout, whose stages it kept by their input
 hashes: SIGNOFF FAIL, setup at SS missed by 120.8 ps on eight member queue
