@@ -160,4 +160,4 @@ in the shift mode was met by 53.5 ps at FF at core_reset_sync. The hand-off
 views passed every check (Liberty within +1.8 ps setup and -1.6 ps hold of
 the flat block). The make target failed on the tree stage's clock check
 and the sign-off run.
-``runs/signoff.csv`` was recorded from run 038.
+``runs/signoff.csv`` was recorded from run 038, and again from run 039.

@@ -74,7 +74,7 @@ within +1.7 ps setup and -1.5 ps hold of the flat block at SS, +1.6 and
 Sign-off
 --------
 
-The sign-off run started at 18:40. When this record was written it had
+The sign-off run started at 18:40. It
 passed lock, size, structure, bench, design, coverage, placement, equiv,
 gatesim (24 of 24), mutants (survivors 8 and 29), grid, drc, rtl, lvs,
 crossings, power, parasitics, electrical and corners, and failed slack:
@@ -98,3 +98,15 @@ capacitance 17.3 fF against 23.0 fF. The shift mode's misses are the
 constraint fault read in run 038; main's shift SDC holds core_rst_n high
 (2c85972), and the clock tree stage reads that SDC, so no layout has been
 built with it.
+
+The sign-off run ended at 21:48 after 3 h 7 min (exceptions alone 2 h
+58 min). Verdict: SIGNOFF FAIL foggia_brg (not signed off): 25 passed;
+failed: slack, clocks; open: goals. Clocks failed only on the clock slew
+pending row, under which nothing failed: the worst register clock slew is
+36.4 ps at TT, and the port registers stand within 40.2 ps of the mean
+clock arrival at SS (536.5 ps; limit 55.6 ps). Macros, exceptions,
+constrained, sdc, ir and routing passed: power 196.7 mW at TT, static drop
+1.77% on VDD (12.4 mV) and 1.81% on VSS (12.7 mV). Goals stayed open on the
+read-return figure (735 against 998). The make target failed on the tree
+stage's clock check and the sign-off run. ``runs/signoff.csv`` was recorded
+from this run.

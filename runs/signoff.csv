@@ -3,16 +3,16 @@ foggia_brg,bench_accepts_per_kcycle,2000
 foggia_brg,bench_cycles,6796
 foggia_brg,bench_issue_latency_cycles,6
 foggia_brg,bench_read_lines_per_kcycle,735
-foggia_brg,cell_area_um2,20323.7
+foggia_brg,cell_area_um2,20324.1
 foggia_brg,core_area_um2,69464.6
 foggia_brg,die_area_um2,71824.4
 foggia_brg,excepted_endpoints,960
 foggia_brg,exceptions,14
-foggia_brg,hold_slack_ns,-8.4e-05
+foggia_brg,hold_slack_ns,0.001522
 foggia_brg,max_delays_ns,1.111
 foggia_brg,period_ns,1.111
-foggia_brg,power_mw,196.711
-foggia_brg,setup_slack_ns,-4.87007
+foggia_brg,power_mw,196.706
+foggia_brg,setup_slack_ns,-4.87323
 foggia_brg,synth_cells,114076
 foggia_brg,timed_endpoints,99032
-foggia_brg,wire_length_um,1.92036e+06
+foggia_brg,wire_length_um,1.92044e+06

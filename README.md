@@ -37,11 +37,12 @@ hashes: SIGNOFF FAIL, setup at SS missed by 120.8 ps on eight member queue
 endpoints, all through one AO21 that the placer had left 105 um off its
 path. Run 039 (commit 552937f) took run 037's stages by their hashes, moved
 that cell and the same one of bank 6 in the new relocation stage, routed
-again and ran the sign-off run. Its back end and most of its sign-off
-checks had ended when these figures were written; the rows name the run
-each comes from. Run 039's slack check failed on setup at SS by 8.2 ps on
-one endpoint, on the shift mode's core_rst_n paths and on the two hold
-pending rows, under which nothing failed. Its shift SDC times core_rst_n
+again and ran the whole sign-off run: SIGNOFF FAIL, 25 checks passed;
+slack failed on setup at SS by 8.2 ps on one endpoint, on the shift mode's
+core_rst_n paths and on the two hold pending rows, under which nothing
+failed; clocks failed only on its clock slew pending row, under which
+nothing failed; goals stayed open on the read-return figure. The rows name
+the run each figure comes from. Its shift SDC times core_rst_n
 like data against core_clk, and since the mends core_rst_n also reaches
 fabric_clk registers (the credit shadows' reset synchronizer), whose paths
 took the crossing bound with the 5 ns port budget inside it. Main's shift
@@ -58,12 +59,12 @@ no layout has been built with it. Runs are recorded in `runs/`, and
 | Shift mode, core_rst_n | met at sign-off | setup -4.87 ns and recovery -4.51 ns at SS on core_rst_n's fabric_clk paths under the shift SDC of 552937f, a constraint fault; main holds core_rst_n high in the shift mode, not yet run on a layout | run 039 sign-off slack check |
 | Removal in the shift mode | met | core_rst_n +54.4 ps at FF (timed in no mode under main's shift SDC) | run 039 sign-off slack check |
 | Slew and capacitance | Liberty and SDC limits | met: slew at most 281.2 ps at SS against 320 ps, capacitance at most 17.3 fF against 23.0 fF | run 039 sign-off electrical check |
-| Clock slew | sign-off's limit, 60 ps at TT | met: 32.1 ps at TT (run 035: 87.0 ps); 36.4 ps at TT in the own check on run 039's layout; macro clock pins at most 71.3 ps at TT | run 038 sign-off clocks check; run 039 `scripts/check_clock_tree.tcl` |
+| Clock slew | sign-off's limit, 60 ps at TT | met: 36.4 ps at TT at regs.base[11]_reg/CLK (run 035: 87.0 ps); macro clock pins at most 71.3 ps at TT | run 039 sign-off clocks check; run 039 `scripts/check_clock_tree.tcl` |
 | Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 36.5 to 49.8 ps on the final layout (83.8 to 123.2 ps at SS); on the tree stage's database bank 5's arrays stood 31.4 and 34.0 ps ahead, and that check failed | run 039 `scripts/check_clock_tree.tcl`, extracted, and on the tree stage |
-| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | 38.4 ps at SS, worst ingress0.req_boundary[62]_reg | run 038 sign-off clocks check |
-| Issue latency without contention | at most 7 cycles | 6 | run 038 sign-off goals (`+test=latency`) |
-| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 038 sign-off goals |
-| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 038 sign-off goals; counts from run 025 |
+| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | 40.2 ps at SS, worst ingress0.req_boundary[62]_reg | run 039 sign-off clocks check |
+| Issue latency without contention | at most 7 cycles | 6 | run 039 sign-off goals (`+test=latency`) |
+| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 039 sign-off goals |
+| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 039 sign-off goals; counts from run 025 |
 | Bench, coverage, mutants | pass | bench 16 of 16, coverage 5 of 5, mutants 5 of 5 (survivors listed under known weaknesses) | run 039 sign-off; `.ci/run` on commit fd58187 in a fresh clone with an empty HOME |
 | Proofs, crossings, gate-level runs | pass | equiv 6 of 6, rtl 6 of 6, structure 7 of 7, crossings 8 of 8, gatesim 24 of 24 on the routed netlist | run 039 sign-off checks |
 | Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 95125fd |
@@ -77,10 +78,10 @@ no layout has been built with it. Runs are recorded in `runs/`, and
 | DRC | no class beyond a stock block's | pass | run 039 sign-off drc check |
 | LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 039 sign-off lvs check |
 | Placement, grid, parasitics, corners | pass | pass | run 039 sign-off checks |
-| Macros, routing | pass | pass | run 038 sign-off checks |
+| Macros, routing, exceptions, constraints, SDC | pass | pass | run 039 sign-off checks |
 | Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.7 ps setup and -1.5 ps hold of the flat block at SS and +1.6 and -1.6 ps at FF (tolerance 5 ps) | run 039 `make views` |
-| Power | figure for the IR check | 196.7 mW at TT on the bench's workload | run 038 sign-off power check |
-| Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 038 sign-off ir check |
+| Power | figure for the IR check | 196.7 mW at TT on the bench's workload | run 039 sign-off power check |
+| Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 039 sign-off ir check |
 
 Open items are listed in `signoff/pending`. The read workload (port 0 reads
 device lines 0, 2, 4 and so on and port 1 lines 1, 3, 5, in order, at four
@@ -97,8 +98,8 @@ Run 035, the last complete run on the RTL before the mends, met setup, slew
 and capacitance at sign-off and missed hold by 3.4 ps at FF and clock slew
 (87.0 ps at TT) on one register that the tree builder had hung on a trunk
 net. The tree stage now moves such registers to a leaf net, and the ECO
-repairs hold with a 10 ps margin: on the mended RTL's layout clock slew is
-32.1 ps at TT and hold is met in every corner (runs 038 and 039). What run
+repairs hold with a 10 ps margin: on the mended RTL's layouts clock slew is
+32.1 and 36.4 ps at TT (runs 038 and 039), and hold is met in every corner in run 039. What run
 039 leaves in setup is one write data input of read_buffer0 at -8.2 ps at
 SS: member 0's response read pointer selects the data through a mux whose
 AO21 drives 21.8 fF over a long wire, then an AOI22 that the relocation
