@@ -174,11 +174,19 @@ $(ECO3_DIR)/eco_swap.hash: FORCE $(ECO3_DIR)/eco.odb
 $(ECO3_DIR)/eco_swap.odb: $(ECO3_DIR)/eco_swap.hash
 	$(call backend_stage,eco_swap,_3,$(ECO3_SETTINGS) ECO_ROUNDS="$(ECO3_DIR)")
 
-# hand-off views: layout, netlist and abstract, then parasitics one corner a run
-FINISH_SETTINGS = FINISH_DB=$(ECO3_DIR)/eco_swap.odb
+# Launch clock swaps for the setup misses that the swaps leave, on the same
+# extraction (flow/eco_skew.tcl).
+$(ECO3_DIR)/eco_skew.hash: FORCE $(ECO3_DIR)/eco_swap.odb
+	@$(STAMP) $@ $(ECO3_DIR)/eco_swap.odb $(ECO3_DIR)/eco/eco.spef flow/eco_skew.tcl flow/clock_arrival.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
-$(BACKEND_DIR)/finish.hash: FORCE $(ECO3_DIR)/eco_swap.odb
-	@$(STAMP) $@ $(ECO3_DIR)/eco_swap.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
+$(ECO3_DIR)/eco_skew.odb: $(ECO3_DIR)/eco_skew.hash
+	$(call backend_stage,eco_skew,,$(ECO3_SETTINGS))
+
+# hand-off views: layout, netlist and abstract, then parasitics one corner a run
+FINISH_SETTINGS = FINISH_DB=$(ECO3_DIR)/eco_skew.odb
+
+$(BACKEND_DIR)/finish.hash: FORCE $(ECO3_DIR)/eco_skew.odb
+	@$(STAMP) $@ $(ECO3_DIR)/eco_skew.odb flow/finish.tcl $(OPENROAD_COMMON) $(FLOW_SDC)
 
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/finish.hash
 	$(call backend_stage,finish,,FINISH_VIEW=layout $(FINISH_SETTINGS))

@@ -229,7 +229,7 @@ placed database and the four-state check. Other targets: `make flow-place`
 minutes), `make backend` (scan chains, clock tree, global and detailed
 routing, two rounds of the timing ECO on extracted parasitics, the
 threshold swap stage, the relocation stage with its route, fill and swaps,
-the hand-off views and the project's layout checks), `make backend-eco` (the back end
+the launch clock swaps, the hand-off views and the project's layout checks), `make backend-eco` (the back end
 through both ECO rounds), `make views` (hand-off views and their checks),
 `make read-counts` (idle DRS cycles of the read workload by reason),
 `make scan-sim` (the shift simulation of the final
