@@ -420,3 +420,13 @@ its record.
      - 0
      - 14,506
      - Relocation of detour cells on the mended RTL's layout (run 039)
+   * - 040
+     - 247d1b3
+     - clock tree stage again with the shift SDC's core_rst_n held high (same database), then the own checks, views and the whole sign-off run on run 039's layout
+     - -8.2
+     - -0.008
+     - +2.7
+     - 0
+     - 0
+     - 14,506
+     - Shift SDC with core_rst_n held high, from the clock tree (run 040)
