@@ -158,11 +158,11 @@ Clocks
 core_clk (1.111 ns) and fabric_clk (2.5 ns) are asynchronous to each
 other, and the block has its own tree for each. Both clocks must run during
 a reset, because the registers use the synchronized reset synchronously.
-The insertion delays below are those of the final layout of run 039, with
+The insertion delays below are those of the final layout of run 041, with
 its extracted parasitics, from the clock port to the clock pins, rising
 edge. The range covers every clock pin, macros included; the mean is taken
 over the registers, and it is the arrival from which the port budgets count.
-The means are those that sign-off measured on run 039's layout.
+The means are those that sign-off measured on run 041's layout.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,7 @@ The means are those that sign-off measured on run 039's layout.
    * - core_clk
      - 254 to 396
      - 387 to 631
-     - 340 and 537
+     - 340 and 536
    * - fabric_clk
      - 68 to 93
      - 115 to 150
@@ -183,7 +183,7 @@ The means are those that sign-off measured on run 039's layout.
 
 The macros are clocked from an earlier branch of core_clk, 36.5 to 49.8 ps
 ahead of the earliest register that feeds each of them at FF (83.8 to
-123.2 ps at SS, run 039). That offset is inside the block, and the chip does not see it.
+123.2 ps at SS, run 041). That offset is inside the block, and the chip does not see it.
 
 Port timing
 -----------
@@ -239,24 +239,22 @@ derived outline. Each bump needs a
 pad of at least 16 um square joined to every M7 strap of its rail beneath
 it. The bump centres are those of ``signoff/foggia_brg.power.toml``, where
 each pad shows as its feed points along the straps. On the bench's workload
-the block draws 196.7 mW at TT (runs 038 and 039). The SRAM macros took 144.8 mW of
+the block draws 196.7 mW at TT (runs 038 to 041). The SRAM macros took 144.8 mW of
 it, their Liberty power plus the specification's full-load figures of 3, 2
 and 3 mW per tag, payload and buffer macro.
 
 The static drop inside the block is 1.77% on VDD and 1.81% on VSS with those
-pads on the derived outline (runs 030, 032, 035, 038 and 039; 2.3% and 1.8% on the earlier outline,
+pads on the derived outline (runs 030, 032, 035 and 038 to 041; 2.3% and 1.8% on the earlier outline,
 run 020). The chip's share of the drop budget is what is left of the
 3% after these figures, since the drops of the levels add.
 
 Not signed off
 --------------
 
-The block is not yet signed off. The open items, each with its figure, are
-listed in ``signoff/pending`` and summarized in the README. The latest
-layout (run 039) is run 037's, from an empty build folder on the mended
-RTL, after both timing ECO rounds, the threshold swaps and the relocation
-stage with its route. At sign-off it misses setup at SS by 8.2 ps on one
-write data input of read_buffer0 and meets hold in every corner; the README
-gives its sign-off state. Its shift-mode constraints
-time core_rst_n like data, which main no longer does: in the shift mode
-main holds core_rst_n high.
+The block is not yet signed off. Its one open item, the read-return figure
+(735 lines per 1,000 cycles against 998), is listed with its cause in
+``signoff/pending`` and summarized in the README. The latest layout
+(run 041) is run 037's, from an empty build folder on the mended RTL, after
+both timing ECO rounds, the threshold swaps, the relocation stage with its
+route and the launch clock swaps. Every other sign-off check passes on it,
+setup and hold in every corner and both modes included.

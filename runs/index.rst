@@ -430,3 +430,13 @@ its record.
      - 0
      - 14,506
      - Shift SDC with core_rst_n held high, from the clock tree (run 040)
+   * - 041
+     - 5f64b2e
+     - launch clock swap stage on run 040's database, then the own checks, views and the whole sign-off run
+     - +1.9
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 14,506
+     - Launch clock swaps on the last setup miss (run 041)

@@ -7,10 +7,10 @@ banked tracker, and issues them to four DDR5 channel controllers. It is one
 flat block on ASAP7 with M8 and M9 removed, at 900 MHz, with 24 SRAM macros.
 The design is not signed off.
 
-![Routed layout of run 039 after both ECO rounds, the swaps and the relocation stage, without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
+![Routed layout of run 041 after both ECO rounds, the swaps, the relocation stage and the launch clock swaps, without fill and tap cells: macros red, standard cells blue](doc/layout_routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the DEF of run
-039's final database.
+041's final database.
 
 ## Status
 
@@ -30,58 +30,52 @@ the outline derived at the freeze, a core of 222.8 um by 311.9 um (die
 227.1 um by 316.2 um, 71,824 um2), 50% full at placement.
 
 The mended RTL was laid out by run 037, a `make signoff` of commit 48f8a21
-from an empty build folder, which was stopped inside its
-sign-off run. Run 038 (commit 29a74a3) ran the own checks, the views and
-the whole sign-off run on that layout, whose stages it kept by their input
-hashes: SIGNOFF FAIL, setup at SS missed by 120.8 ps on eight member queue
-endpoints, all through one AO21 that the placer had left 105 um off its
-path. Run 039 (commit 552937f) took run 037's stages by their hashes, moved
-that cell and the same one of bank 6 in the new relocation stage, routed
-again and ran the whole sign-off run: SIGNOFF FAIL, 25 checks passed;
-slack failed on setup at SS by 8.2 ps on one endpoint, on the shift mode's
-core_rst_n paths and on the two hold pending rows, under which nothing
-failed; clocks failed only on its clock slew pending row, under which
-nothing failed; goals stayed open on the read-return figure. The rows name
-the run each figure comes from. Its shift SDC times core_rst_n
-like data against core_clk, and since the mends core_rst_n also reaches
-fabric_clk registers (the credit shadows' reset synchronizer), whose paths
-took the crossing bound with the 5 ns port budget inside it. Main's shift
-SDC holds core_rst_n high (2c85972), which passes sign-off's early checks
-of exceptions, constraints and SDC limits; because the clock tree stage
-reads that SDC, main's `make signoff` builds again from the clock tree, and
-no layout has been built with it. Runs are recorded in `runs/`, and
-`signoff/pending` lists every miss with its figure.
+from an empty build folder. Runs 038 to 041 each took the earlier run's
+stages by their input hashes and made only what had changed. Run 039 moved
+two detour cells in a relocation stage and routed again (setup at SS
+-120.8 ps before it, -8.2 ps after). Run 040 ran the clock tree stage again
+with the shift SDC that holds core_rst_n high, which wrote the same
+database, so every miss of the shift mode went away on the same layout.
+Run 041 (commit 5f64b2e) added a launch clock swap stage, which brought the
+clock of the last failing path's launching register 6.7 ps earlier at SS,
+and ran the own checks, the views and the whole sign-off run: SIGNOFF OPEN,
+27 checks passed, with only goals open on the read-return figure under its
+pending row. The design is therefore not signed off. The rows below come
+from run 041 unless they name another. `make signoff` also fails on the
+clock tree stage's own check (bank 5's arrays, see the macro clock row).
+Runs are recorded in `runs/`, and `signoff/pending` lists the open item
+with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | -8.2 ps on 1 of 47,623 endpoints, read_buffer0.beat0_ram.ram/wd_in[201] from member0.response_read_pointer_reg (run 038 on the layout before the relocation: -120.8 ps on 9) | run 039 sign-off slack check |
-| Hold, both modes | met at sign-off | met: +1.5 ps at SS, +2.2 ps at TT, +2.7 ps at FF, worst scan_in[12] to mem3_req_data[244]_reg/SI (run 038: -0.084 ps at SS there) | run 039 sign-off slack check |
-| Shift mode, core_rst_n | met at sign-off | setup -4.87 ns and recovery -4.51 ns at SS on core_rst_n's fabric_clk paths under the shift SDC of 552937f, a constraint fault; main holds core_rst_n high in the shift mode, not yet run on a layout | run 039 sign-off slack check |
-| Removal in the shift mode | met | core_rst_n +54.4 ps at FF (timed in no mode under main's shift SDC) | run 039 sign-off slack check |
-| Slew and capacitance | Liberty and SDC limits | met: slew at most 281.2 ps at SS against 320 ps, capacitance at most 17.3 fF against 23.0 fF | run 039 sign-off electrical check |
-| Clock slew | sign-off's limit, 60 ps at TT | met: 36.4 ps at TT at regs.base[11]_reg/CLK (run 035: 87.0 ps); macro clock pins at most 71.3 ps at TT | run 039 sign-off clocks check; run 039 `scripts/check_clock_tree.tcl` |
-| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 36.5 to 49.8 ps on the final layout (83.8 to 123.2 ps at SS); on the tree stage's database bank 5's arrays stood 31.4 and 34.0 ps ahead, and that check failed | run 039 `scripts/check_clock_tree.tcl`, extracted, and on the tree stage |
-| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | 40.2 ps at SS, worst ingress0.req_boundary[62]_reg | run 039 sign-off clocks check |
-| Issue latency without contention | at most 7 cycles | 6 | run 039 sign-off goals (`+test=latency`) |
-| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 039 sign-off goals |
-| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 039 sign-off goals; counts from run 025 |
-| Bench, coverage, mutants | pass | bench 16 of 16, coverage 5 of 5, mutants 5 of 5 (survivors listed under known weaknesses) | run 039 sign-off; `.ci/run` on commit fd58187 in a fresh clone with an empty HOME |
-| Proofs, crossings, gate-level runs | pass | equiv 6 of 6, rtl 6 of 6, structure 7 of 7, crossings 8 of 8, gatesim 24 of 24 on the routed netlist | run 039 sign-off checks |
+| core_clk setup at SS, 0.63 V, 100 C | met at sign-off | met: +1.9 ps, mem3_rsp_data[39] to member3.response_data[295]_reg (run 039: -8.2 ps on read_buffer0 wd_in[201]; run 038: -120.8 ps on 9 endpoints) | run 041 sign-off slack check |
+| Hold, both modes | met at sign-off | met: +1.1 ps at SS, +2.4 ps at TT, +3.0 ps at FF, worst scan_in[12] to mem3_req_data[244]_reg/SI (run 038: -0.084 ps at SS there) | run 041 sign-off slack check |
+| Shift mode | met at sign-off | met: setup +663.0 ps at SS, removal +72.1 ps at FF on fabric_rst_n; core_rst_n is held high (run 039 under the earlier shift SDC: setup -4.87 ns and recovery -4.51 ns on core_rst_n's fabric_clk paths) | run 041 sign-off slack check |
+| core_rst_n removal | met | timed in no mode (run 039, under the earlier shift SDC: +54.4 ps at FF) | run 039 sign-off slack check |
+| Slew and capacitance | Liberty and SDC limits | met: slew at most 281.2 ps at SS against 320 ps, capacitance at most 17.3 fF against 23.0 fF | run 041 sign-off electrical check |
+| Clock slew | sign-off's limit, 60 ps at TT | met: 36.4 ps at TT at regs.base[11]_reg/CLK (run 035: 87.0 ps); macro clock pins at most 71.3 ps at TT | run 041 sign-off clocks check; run 041 `scripts/check_clock_tree.tcl` |
+| Macro clock ahead of its registers at FF | at least 35 ps (DR12) | 36.5 to 49.8 ps on the final layout (83.8 to 123.2 ps at SS); on the tree stage's database bank 5's arrays stood 31.4 and 34.0 ps ahead, and that check failed | run 041 `scripts/check_clock_tree.tcl`, extracted, and on the tree stage |
+| Port registers against the mean clock arrival | within 55.5 ps (5% of the period) | 40.3 ps at SS, worst ingress0.req_boundary[62]_reg | run 041 sign-off clocks check |
+| Issue latency without contention | at most 7 cycles | 6 | run 041 sign-off goals (`+test=latency`) |
+| M2S Req accepts per 1,000 cycles | at least 1,996 | 2,000 | run 041 sign-off goals |
+| DRS lines per 1,000 cycles | at least 998 | 735 (missed; four structures tried, cause counted) | run 041 sign-off goals; counts from run 025 |
+| Bench, coverage, mutants | pass | bench 16 of 16, coverage 5 of 5, mutants 5 of 5 (survivors listed under known weaknesses) | run 041 sign-off; `.ci/run` on commit 5f64b2e in a fresh clone with an empty HOME |
+| Proofs, crossings, gate-level runs | pass | equiv 6 of 6, rtl 6 of 6, structure 7 of 7, crossings 8 of 8, gatesim 24 of 24 on the routed netlist | run 041 sign-off checks |
 | Protocol models | pass | every model passes and every rule taken out gives its counterexample | `make model` at 95125fd |
-| Standard cells | about 50,000 planned | 114,100 after synthesis, 145,282 on the final layout | run 037 synthesis; run 039 layout check |
-| Utilization | 50% at placement | 50% placed, 54.4% on the final layout (fill left out) | run 037 placement; run 039 layout check |
-| SLVT share | at most 32% | 2.6% of 145,282 cells | run 039 layout check |
-| Die area | at most 71,900 um2 | 71,824 um2 | run 039 sign-off size check |
-| Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 039 layout check |
-| No geometry above M7 | none | none in 1,755,759 shapes | run 039 GDS layer check |
-| Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations after the first route, each ECO round and the relocation stage's route | runs 037 and 039 stage logs |
-| DRC | no class beyond a stock block's | pass | run 039 sign-off drc check |
-| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 039 sign-off lvs check |
-| Placement, grid, parasitics, corners | pass | pass | run 039 sign-off checks |
-| Macros, routing, exceptions, constraints, SDC | pass | pass | run 039 sign-off checks |
-| Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.7 ps setup and -1.5 ps hold of the flat block at SS and +1.6 and -1.6 ps at FF (tolerance 5 ps) | run 039 `make views` |
-| Power | figure for the IR check | 196.7 mW at TT on the bench's workload | run 039 sign-off power check |
-| Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 039 sign-off ir check |
+| Standard cells | about 50,000 planned | 114,100 after synthesis, 145,282 on the final layout | run 037 synthesis; run 041 layout check |
+| Utilization | 50% at placement | 50% placed, 54.4% on the final layout (fill left out) | run 037 placement; run 041 layout check |
+| SLVT share | at most 32% | 2.6% of 145,282 cells | run 041 layout check |
+| Die area | at most 71,900 um2 | 71,824 um2 | run 041 sign-off size check |
+| Grid share of M6 and M7 tracks | at most 30% | M6 26.3% (1,280 of 4,873 tracks), M7 26.6% (924 of 3,480) | run 041 layout check |
+| No geometry above M7 | none | none in 1,755,759 shapes | run 041 GDS layer check |
+| Global and detailed routing | no overflow, no violation | 0 overflow and 0 violations after the first route, each ECO round and the relocation stage's route (the launch clock swaps route nothing) | runs 037 and 039 stage logs |
+| DRC | no class beyond a stock block's | pass | run 041 sign-off drc check |
+| LVS | pins on their nets | pass (metal traced to cell pins; the kit has no device deck) | run 041 sign-off lvs check |
+| Placement, grid, parasitics, corners | pass | pass | run 041 sign-off checks |
+| Macros, routing, exceptions, constraints, SDC | pass | pass | run 041 sign-off checks |
+| Hand-off views | GDS, LEF on M1 to M7, Liberty, netlist, SPEF, SDC | every view check passes; the Liberty models time every port within +1.7 ps setup and -1.5 ps hold of the flat block at SS and +1.6 and -1.6 ps at FF (tolerance 5 ps) | run 041 `make views` |
+| Power | figure for the IR check | 196.7 mW at TT on the bench's workload | run 041 sign-off power check |
+| Static IR drop | within 3% per rail | VDD 1.77% (12.4 mV), VSS 1.81% (12.7 mV), with the feed points of the derived outline | run 041 sign-off ir check |
 
 Open items are listed in `signoff/pending`. The read workload (port 0 reads
 device lines 0, 2, 4 and so on and port 1 lines 1, 3, 5, in order, at four
@@ -99,12 +93,14 @@ and capacitance at sign-off and missed hold by 3.4 ps at FF and clock slew
 (87.0 ps at TT) on one register that the tree builder had hung on a trunk
 net. The tree stage now moves such registers to a leaf net, and the ECO
 repairs hold with a 10 ps margin: on the mended RTL's layouts clock slew is
-32.1 and 36.4 ps at TT (runs 038 and 039), and hold is met in every corner in run 039. What run
-039 leaves in setup is one write data input of read_buffer0 at -8.2 ps at
+32.1 and 36.4 ps at TT (runs 038 and 039), and hold is met in every corner in runs 039
+to 041. Run 039 left one write data input of read_buffer0 at -8.2 ps at
 SS: member 0's response read pointer selects the data through a mux whose
 AO21 drives 21.8 fF over a long wire, then an AOI22 that the relocation
 stage left in place because its other inputs had only 58 ps, and seven wire
-repeaters to the macro (record 039).
+repeaters to the macro, every cell already SLVT. In run 041 the launch
+clock swaps took the read pointer's leaf buffer and the buffer above it to
+SLVT, and the path met with 6.5 ps (record 041).
 
 The timing ECO runs twice, each round on the routed and filled database of
 the one before, and a threshold swap stage follows. A round times on the
@@ -136,7 +132,11 @@ longer than the straight way, when its other inputs have 250 ps of slack,
 feeds those inputs through a buffer left at the cell's old place, searches
 again, and then runs the route, fill and swap stages once more. On run 037's
 layout every setup miss ran through one such AO21 of bank 7, and the next
-ones through bank 6's. The earlier ECO, which timed on an incremental global
+ones through bank 6's. Last, a launch clock swap stage
+(`flow/eco_skew.tcl`) takes the clock buffers above the launching register
+of each setup miss left at SS to SLVT, from the leaf up to three levels,
+and keeps a swap only where the setup TNS improves, the hold WNS falls by
+no more than 0.05 ps and every macro branch stays 36 ps ahead at FF. The earlier ECO, which timed on an incremental global
 route, stopped on run 024's database (EST-0005).
 
 The macro branch wires carry BUFx12 repeaters at most 50 um apart, and the
@@ -194,7 +194,12 @@ core_rst_n's removal is now timed in no mode (the functional SDC bounds the
 reset ports' recovery by a core period and leaves their hold out; run 039's
 shift mode read +54.4 ps of removal at FF under the earlier SDC). The
 relocation stage chooses its moves on placement estimates, and only the
-route after it shows what they gained. The bench's link, member and AHB models
+route after it shows what they gained. The launch clock swaps time at SS and FF only,
+and shift each register below a swapped buffer, so a swap can take setup
+from paths into those registers that the stage does not weigh beyond the
+TNS. The clock tree stage's own check fails on bank 5's arrays (31.4 and
+34.0 ps ahead at FF against 35), which the ECO rounds bring to 36.6 and
+40.0 ps on the final layout, so `make signoff` fails on that check. The bench's link, member and AHB models
 act at edge 3 after a reset release, which *Foggia-BRG specification*
 (Resets) now forbids to senders, and pass only because the bench keeps each
 reset pin change 50 ps away from every clock edge.
